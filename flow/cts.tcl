@@ -80,6 +80,7 @@ detailed_placement
 # Give each transmitter's output registers and forwarded clock pad their own inverters, placed among them
 # Synthesis shares one inverter between both transmitters, whose tree then spans the die and clocks the far
 # transmitter's registers 1 ns after the near one's. Two inverters a side keep the kit's fanout limit of 8.
+# The BIST result register drives the upstream data pads in bist mode, so it joins the upstream group.
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
 set forwarded_net [[sta::sta_to_db_pin [get_pins u_pad_us_tx_clk/c2p]] getNet]
 set shared_inverter [[$forwarded_net getFirstOutput] getInst]
@@ -92,7 +93,8 @@ foreach {side pad} {us u_pad_us_tx_clk ds u_pad_ds_tx_clk} {
     foreach iterm [$forwarded_net getITerms] {
         set name [[$iterm getInst] getName]
         if {[$iterm isOutputSignal] || !($name eq $pad || [string match "u_core.${side}_tx_*" $name] ||
-                [string match "u_core.u_${side}_tx.*" $name])} {
+                [string match "u_core.u_${side}_tx.*" $name] ||
+                ($side eq "us" && [string match "u_core.bist_result_shown*" $name]))} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
@@ -122,6 +124,11 @@ foreach {side pad} {us u_pad_us_tx_clk ds u_pad_ds_tx_clk} {
         lappend transmit_inverters $inverter
     }
     puts "Clock tree: [llength $members] $side transmit clock loads on $count inverters"
+}
+if {[llength [$forwarded_net getITerms]] == 1} {
+    odb::dbInst_destroy $shared_inverter
+    odb::dbNet_destroy $forwarded_net
+    puts "Clock tree: shared transmit inverter removed"
 }
 global_connect
 detailed_placement
@@ -296,35 +303,44 @@ proc tree_taps {net} {
     return $found
 }
 
-# Find each tap that feeds falling-edge registers: the transmit inverters, the shared one left over, and the
-# clock multiplexers, whose test input carries clk_core into the SPI and downstream receive trees in shift
+# Find each tap that feeds falling-edge registers, the transmit inverters and the shared one left over, and
+# the clock multiplexers, whose test input carries clk_core into the SPI and downstream receive trees in shift
 set taps {}
 foreach iterm [tree_taps $root_net] {
     set inst [$iterm getInst]
-    set output [expr {[[$inst getMaster] getName] eq "sg13g2_mux2_2" ? "X" : "Y"}]
-    set falling {}
-    foreach sink [clock_sinks [[$inst findITerm $output] getNet] [expr {$output eq "Y"}]] {
-        if {[lindex $sink 1]} {
-            lappend falling [lindex $sink 0]
+    set mux [expr {[[$inst getMaster] getName] eq "sg13g2_mux2_2"}]
+    set sinks {}
+    foreach sink [clock_sinks [[$inst findITerm [expr {$mux ? "X" : "Y"}]] getNet] [expr {!$mux}]] {
+        if {$mux || [lindex $sink 1]} {
+            lappend sinks $sink
         }
     }
-    if {[llength $falling]} {
-        lappend taps [list $iterm $falling [expr {$output eq "X" ? $inst : "NULL"}]]
+    if {[llength $sinks]} {
+        lappend taps [list $iterm $sinks [expr {$mux ? $inst : "NULL"}]]
     }
 }
 
-# Return a tap's falling-edge registers' mean arrival from the falling edge of clk_core at its tap
+# Return a tap's registers' mean arrival, each from the clk_core edge that it captures on
 # Behind a multiplexer the registers are timed on their own clock, from the multiplexer's other input.
-proc falling_arrival {tap} {
+proc tap_arrival {tap} {
     global fall_edge
-    lassign $tap iterm falling mux
-    set mean [expr {[mean_arrival $falling rise] - $fall_edge}]
-    if {$mux != "NULL"} {
-        set name [$mux getName]
-        set mean [expr {$mean + [get_property [get_pins $name/A1] arrival_max_fall] \
-            - [get_property [get_pins $name/A0] arrival_max_fall]}]
+    lassign $tap iterm sinks mux
+    set sum 0.0
+    foreach sink $sinks {
+        lassign $sink pin inverted
+        set edge [expr {$inverted ? "fall" : "rise"}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$inverted} {
+            set arrival [expr {$arrival - $fall_edge}]
+        }
+        if {$mux != "NULL"} {
+            set name [$mux getName]
+            set arrival [expr {$arrival + [get_property [get_pins $name/A1] arrival_max_$edge] \
+                - [get_property [get_pins $name/A0] arrival_max_$edge]}]
+        }
+        set sum [expr {$sum + $arrival}]
     }
-    return $mean
+    return [expr {$sum / [llength $sinks]}]
 }
 
 # Move each tap up the tree until its registers arrive within 0.3 ns of the mean, aiming at 0.1 ns past it
@@ -335,11 +351,11 @@ foreach tap $taps {
     set iterm [lindex $tap 0]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set moves 0
-    set arrival [falling_arrival $tap]
+    set arrival [tap_arrival $tap]
     set excess [expr {$arrival - $rising_mean - 0.1}]
     while {$arrival > $rising_mean + 0.3 && $moves < 12} {
         set net [$iterm getNet]
-        set tap_arrival [get_property [get_pins $name] arrival_max_fall]
+        set pin_arrival [get_property [get_pins $name] arrival_max_fall]
         set parent [parent_net $net]
         while {$parent != "NULL"} {
             set driver [[$parent getFirstOutput] getInst]
@@ -347,7 +363,7 @@ foreach tap $taps {
             set net $parent
             incr moves
             set upper [parent_net $net]
-            if {$tap_arrival - $driver_arrival >= $excess || $upper == "NULL" || $moves >= 12} {
+            if {$pin_arrival - $driver_arrival >= $excess || $upper == "NULL" || $moves >= 12} {
                 break
             }
             set parent $upper
@@ -358,10 +374,10 @@ foreach tap $taps {
         $iterm disconnect
         $iterm connect $net
         estimate_parasitics -placement
-        set arrival [falling_arrival $tap]
+        set arrival [tap_arrival $tap]
         set excess [expr {$arrival - $rising_mean - 0.1}]
     }
-    puts [format "Clock tree: %s moved up %d levels, %d falling-edge registers at %.3f ns" $name $moves \
+    puts [format "Clock tree: %s moved up %d levels, %d registers at %.3f ns" $name $moves \
         [llength [lindex $tap 1]] $arrival]
 }
 estimate_parasitics -placement
@@ -466,10 +482,11 @@ while {$spread > 0.25 && $lag > 0.1 && $stages < 8} {
         $stages $spread $lag]
 }
 
-# Delay each transmit data output by three delay cells and a buffer ahead of its pad, for output hold
-# Data and forwarded clock leave through equal pads, whose falling edge is up to 0.4 ns faster than the rising one.
-# The buffer drives the wire to the pad, which would slow a delay cell's edge and the pad's by 1.5 ns at the slow
-# corner. The shorter third cell splits the margin between hold at the fast corner and setup at the slow one.
+# Delay each transmit data output by delay cells and a buffer ahead of its pad, for output hold
+# Data and forwarded clock leave through equal pads, whose falling edge is up to 0.6 ns faster than the rising one
+# at the fast corner. The buffer drives the wire to the pad, which would slow a delay cell's edge and the pad's by
+# 1.5 ns at the slow corner. The upstream outputs are held 1 ns tighter than the downstream ones for setup, so they
+# get one long delay cell fewer.
 set delay_cells 0
 foreach pad [$block getInsts] {
     if {![regexp {^u_pad_(us|ds)_tx_(data_\d+|frame)$} [$pad getName]]} {
@@ -477,7 +494,11 @@ foreach pad [$block getInsts] {
     }
     set pad_pin [$pad findITerm c2p]
     lassign [[[[$pad_pin getNet] getFirstOutput] getInst] getLocation] x y
-    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4} {
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+    if {[string match u_pad_us_* [$pad getName]]} {
+        set cells [lrange $cells 1 end]
+    }
+    foreach cell $cells {
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$pad getName]/c2p] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name output_hold_$delay_cells -net_name output_hold_net_$delay_cells
@@ -485,6 +506,52 @@ foreach pad [$block getInsts] {
     }
 }
 puts "Clock tree: $delay_cells delay cells and buffers ahead of the transmit pads"
+estimate_parasitics -placement
+
+# Buffer every slow edge between the transmit registers and the delay cells, beside its driver
+# These paths are left to single-corner timing above, so repair never sees them, and gates on them drive wires
+# of several hundred um towards the pads.
+set front {}
+foreach pad [$block getInsts] {
+    if {[regexp {^u_pad_(us|ds)_tx_(data_\d+|frame)$} [$pad getName]]} {
+        lappend front [[$pad findITerm c2p] getNet]
+    }
+}
+set seen [dict create]
+set edge_buffers 0
+for {set depth 0} {$depth < 10 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || ![$master isCore] || [string match sg13g2_tie* [$master getName]] ||
+                [$net getSigType] == "CLOCK"} {
+            continue
+        }
+        set output [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/[[$driver getMTerm] getName]"]]
+        if {[llength $output] == 1 && ![string match output_hold_* [$inst getName]] &&
+                [llength [$net getITerms]] <= 9 && [get_property $output slew_max] > 0.3} {
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name transmit_edge_$edge_buffers -net_name transmit_edge_net_$edge_buffers
+            incr edge_buffers
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+                lappend next [$iterm getNet]
+            }
+        }
+    }
+    set front $next
+}
+puts "Clock tree: $edge_buffers buffers on slow edges towards the transmit pads"
 estimate_parasitics -placement
 
 report_clock_skew

@@ -63,6 +63,16 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Return the location of the input pad that drives a net
+proc pad_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [location [$iterm getInst]]
+        }
+    }
+    error "Scan stitch: net [$net getName] has no pad"
+}
+
 # Order flops by nearest neighbour from a start point
 proc nearest_order {insts start} {
     lassign $start x y
@@ -131,22 +141,66 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
-# Split flops into a west and an east half, then each half into eight bands by height
+# Give every chain a falling-edge head, the one nearest its scan input pad
+# A rising-edge head needs hold delay from its pad in shift, which the bound on the scan inputs in func and bist
+# cannot afford, while a falling-edge head captures half a cycle later and needs none.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set length $chain [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    dict set heads $chain {}
 }
 set by_x [lsort -integer -command {apply {{a b} {expr {[lindex [location $a] 0] - [lindex [location $b] 0]}}}} $flops]
 set west_count 0
 for {set chain 0} {$chain < 8} {incr chain} {
     incr west_count [dict get $length $chain]
 }
-set halves [list [lrange $by_x 0 [expr {$west_count - 1}]] [lrange $by_x $west_count end]]
+set west_edge [lindex [location [lindex $by_x [expr {$west_count - 1}]]] 0]
+set falling_halves [list {} {}]
+foreach inst $flops {
+    if {[dict exists $falling [$inst getName]]} {
+        set half [expr {[lindex [location $inst] 0] > $west_edge}]
+        lset falling_halves $half [concat [lindex $falling_halves $half] [list $inst]]
+    }
+}
+foreach left $falling_halves first_chain {0 8} {
+    while {[llength $left]} {
+        for {set chain $first_chain} {$chain < $first_chain + 8 && [llength $left]} {incr chain} {
+            lassign [pad_location [dict get $scan_in $chain]] x y
+            set best 0
+            set best_distance inf
+            set index 0
+            foreach inst $left {
+                lassign [location $inst] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            dict lappend heads $chain [lindex $left $best]
+            set left [lreplace $left $best $best]
+        }
+    }
+}
+
+# Split the rising-edge flops into a west and an east half, then each half into eight bands by height
+set rising {}
+foreach inst $by_x {
+    if {![dict exists $falling [$inst getName]]} {
+        lappend rising $inst
+    }
+}
+set west_rising 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    incr west_rising [expr {[dict get $length $chain] - [llength [dict get $heads $chain]]}]
+}
+set halves [list [lrange $rising 0 [expr {$west_rising - 1}]] [lrange $rising $west_rising end]]
 foreach half $halves first_chain {0 8} {
     set by_y [lsort -command {apply {{a b} {expr {[lindex [location $a] 1] - [lindex [location $b] 1]}}}} $half]
     set start 0
     for {set chain $first_chain} {$chain < $first_chain + 8} {incr chain} {
-        set end [expr {$start + [dict get $length $chain] - 1}]
-        dict set members $chain [lrange $by_y $start $end]
+        set end [expr {$start + [dict get $length $chain] - [llength [dict get $heads $chain]] - 1}]
+        dict set members $chain [concat [dict get $heads $chain] [lrange $by_y $start $end]]
         set start [expr {$end + 1}]
     }
 }
@@ -165,7 +219,7 @@ dict for {chain insts} $members {
             lappend body $inst
         }
     }
-    set start [location [[lindex [$scan_in_net getITerms] 0] getInst]]
+    set start [pad_location $scan_in_net]
     set head [nearest_order $head $start]
     if {[llength $head]} {
         set start [location [lindex $head end]]
