@@ -101,6 +101,14 @@ if {$mode eq "shift"} {
     set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 }
 
+# BIST result gate
+# In bist mode the gate register rises once after reset, on the edge at which the transmit registers take the BIST
+# status, which is zero until BIST ends, so no transition passes from it to the data pads. An assertion in the core
+# checks that the transmit data is zero at that edge.
+if {$mode eq "bist"} {
+    set_false_path -from [get_cells {u_core.bist_result_shown*}] -to [get_ports {us_tx_data[*]}]
+}
+
 # Asynchronous and static inputs
 # Reset and cube ID enter through their own synchronizers, so bound them to one clk_core period from the pin.
 set static_inputs [get_ports {rst_n cube_id[*]}]

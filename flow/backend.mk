@@ -50,11 +50,10 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	@grep -E "^(Slack|ECO):|DRT-0199" $(BACKEND_DIR)/eco.log
 
 # Fill cells and the final database, DEF and netlist, with the decap share measured on them
-# The repair on extracted parasitics stays out of the chain until its full re-route has run clean once.
-$(BACKEND_DIR)/finish.inputs: $(BACKEND_DIR)/route.odb flow/finish.tcl $(FLOW_COMMON) scripts/check_decap.tcl
+$(BACKEND_DIR)/finish.inputs: $(BACKEND_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) scripts/check_decap.tcl
 	$(record_inputs)
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.inputs
-	$(call run_backend,flow/finish.tcl,$(BACKEND_DIR)/route.odb,finish)
+	$(call run_backend,flow/finish.tcl,$(BACKEND_DIR)/eco.odb,finish)
 	@grep "^Finish:" $(BACKEND_DIR)/finish.log
 	@CHECK_DB=$@ $(BACKEND_RUN) scripts/check_decap.tcl > $(BACKEND_DIR)/check_decap.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/check_decap.log; exit 1; }

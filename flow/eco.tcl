@@ -24,6 +24,18 @@ proc extract_routed {name} {
 extract_routed routed
 report_corner_slack routed
 
+# Return the register clock pins whose slew at the slow corner would break sign-off's 150 ps at the typical one
+# The slow corner's clock edges are about 1.45 times the typical ones, so 0.15 ns leaves some margin.
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > 0.15} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Count what is left to repair: antenna violations, negative slack at either corner, and slew, capacitance or
 # fanout over a limit
 # The output pads carry the board's load beyond their own limits, which no repair can change, so they are left out.
@@ -36,6 +48,7 @@ proc open_items {} {
                 -group_path_count 1000000 -slack_max 0]]
         }
     }
+    incr count [llength [slow_clock_pins]]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv.rpt
     set report [open $out_dir/reports/eco_drv.rpt]
     foreach line [split [read $report] \n] {
@@ -96,6 +109,38 @@ if {$open > 0} {
         incr pad_buffers
     }
     puts "ECO: $pad_buffers input pads buffered"
+
+    # Put a buffer beside each group of clock pins with a slow edge, eight pins at most
+    # Leaf nets whose flops lie on both sides of a macro are routed around it, up to 1 mm for 300 um of placement.
+    set clusters [dict create]
+    foreach pin [slow_clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend clusters "[[$iterm getNet] getName] [expr {$x / (40 * $dbu)}] [expr {$y / (40 * $dbu)}]" \
+            [list $pin $x $y]
+    }
+    set sink_buffers 0
+    dict for {key members} $clusters {
+        for {set start 0} {$start < [llength $members]} {incr start 8} {
+            set chunk [lrange $members $start [expr {$start + 7}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach member $chunk {
+                lassign $member pin x y
+                lappend pins $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set location [list [expr {$sum_x / [llength $chunk] / $dbu}] [expr {$sum_y / [llength $chunk] / $dbu}]]
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                -location $location -buffer_name eco_clock_buffer_$sink_buffers \
+                -net_name eco_clock_net_$sink_buffers]]
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr sink_buffers
+        }
+    }
+    puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
@@ -129,8 +174,10 @@ if {$open > 0} {
     global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
     detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
 
-    # Repair antennas on the new wires
-    if {[repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10]} {
+    # Repair antennas on the new wires, and route again until none is left
+    # Each route can lengthen other nets past the rule, which left two nets over it on rel-1 after one round.
+    for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
         detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
     }
     global_connect

@@ -299,11 +299,12 @@ write_db $out_dir/antenna.odb
 detailed_route -output_drc $out_dir/reports/route_drc.rpt -verbose 1
 write_db $out_dir/droute.odb
 
-# Repair antennas that the final wires break, and route the changed nets again
-if {[repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10]} {
+# Repair antennas that the final wires break, and route the changed nets again until none is left
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route -output_drc $out_dir/reports/route_drc.rpt -verbose 1
-    global_connect
 }
+global_connect
 check_antennas -report_file $out_dir/reports/antenna_route.rpt
 puts "Route: [llength [$block getInsts]] instances"
 write_db $out_dir/route.odb

@@ -520,6 +520,11 @@ module hornpipe_core #(
         end
     end
 
+    // assertion
+    // The register rises on the edge at which the transmit registers take the BIST status, which is still zero, so
+    // the gate that it opens passes no transition. The bist-mode constraints leave its output paths untimed for this.
+    assert property (@(negedge clk_core) disable iff (!rst_core_n) $rose(bist_result_shown) |-> us_tx_data_out == 8'h00);
+
     // Hold the frames and data low from the static pin until the synchronized bist_mode reaches the transmitters
     assign us_tx_frame = us_tx_frame_out & ~test_mode & ~bist_mode;
     assign us_tx_data = test_mode ? scan_out[7:0] : (bist_mode & ~bist_result_shown) ? 8'h00 : us_tx_data_out;
