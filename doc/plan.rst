@@ -265,7 +265,10 @@ bist  ``bist_mode`` 1, ``test_mode`` 0    100 MHz   BIST from reset release, don
                                                     ``us_tx_data[1:0]``, both frame outputs low
 ===== =================================== ========= ===================================================== ===================
 
-The bist SDC is the func SDC with ``bist_mode`` held at 1, so it has every clock. In test mode the flip-flops'
+The bist SDC is the func SDC with ``bist_mode`` held at 1, so it has every clock. It also leaves the paths from the
+BIST result gate register to ``us_tx_data`` untimed: the register rises once after reset, on the edge at which the
+transmit registers take the BIST status, which is still zero, so no transition passes the gate. An assertion in
+``hornpipe_core`` checks that the transmit data is zero at that edge. In test mode the flip-flops'
 asynchronous resets are held inactive and the reset synchronizers are bypassed.
 
 Link timing
@@ -491,10 +494,11 @@ grid, and the chains are stitched by placement after global placement.
 
 Two rules fix the order inside a chain:
 
-- Falling-edge registers (the transmit output registers and the SPI output register) are placed first in their
-  chains, at the scan-input end, and never follow a rising-edge flip-flop. A rising-edge flip-flop followed by a
-  falling-edge one shifts twice in one cycle, so the falling-edge flip-flop takes the new bit and the rising-edge
-  flip-flop's captured bit is lost.
+- Falling-edge registers (the transmit output registers, the SPI output registers and the BIST result gate) are
+  placed first in their chains, at the scan-input end, and never follow a rising-edge flip-flop. A rising-edge
+  flip-flop followed by a falling-edge one shifts twice in one cycle, so the falling-edge flip-flop takes the new
+  bit and the rising-edge flip-flop's captured bit is lost. The 35 falling-edge flip-flops are shared out so that
+  every chain starts on one, the one nearest its scan input pad.
 - No chain ends on the first stage of a synchronizer (``stage1`` of ``sync_2ff``), because that stage would then
   drive an output pad through the scan multiplexer.
 
@@ -503,7 +507,10 @@ The floorplan check script holds the placed design to both rules, as well as to 
 Outside shift, ``scan_en`` is held low by case analysis, and a scan flip-flop (sg13g2_sdfrbpq) then takes ``D`` and
 never ``SCD``. The path from a scan input pad to the first flip-flop's ``SCD`` therefore carries nothing in func and
 bist, and the SDC bounds it by one clk_core period as a crossing instead of a half-cycle setup check into a
-falling-edge chain head. The shift SDC times it at its real 40 ns period.
+falling-edge chain head. The shift SDC times it at its real 40 ns period. A falling-edge head needs no hold delay
+from its pad, since it captures half a shift cycle after the input changes. A rising-edge head would need about
+1.2 ns of hold delay at the fast corner, which is 3 ns at the slow one and leaves the 10 ns bound no room for the
+wire from the pad. This is why every chain starts on a falling-edge flip-flop.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``SCE`` driven by ``scan_en``, so gated
 clocks run during shift. In shift mode the clock multiplexers put the clk_ds_rx and clk_spi trees on clk_core, and
@@ -522,6 +529,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ca7d0b8, the RTL of the release run rel-1. From there on, an RTL change needs a reason
-from a report, a review or a failing test, and its commit names that reason. The misses of rel-1 that may call for
-one are the transmit frame and BIST result paths to the west pads and the upstream receiver's byte-buffer
-clock-gate enables; they are listed in ``signoff/pending``.
+from a report, a review or a failing test, and its commit names that reason.
+
+=========  ==========================================================  =============================================
+Commit     Change                                                      Reason
+=========  ==========================================================  =============================================
+2cdbd69    Assertion on the BIST result gate in ``hornpipe_core``      rel-1 output setup in bist (-1.33 ns): the
+           (no change to the synthesized netlist)                      bist SDC leaves the gate's paths untimed, and
+                                                                       the assertion checks why that is safe
+=========  ==========================================================  =============================================

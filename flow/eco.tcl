@@ -141,9 +141,11 @@ if {$open > 0} {
         }
     }
     puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
-    repair_design -slew_margin 10 -cap_margin 10
+    # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
+    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns.
+    repair_design -slew_margin 40 -cap_margin 30
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 0.12 -max_buffer_percent 2
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
