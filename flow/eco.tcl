@@ -110,6 +110,27 @@ if {$open > 0} {
     }
     puts "ECO: $pad_buffers input pads buffered"
 
+    # Size up the buffer that drives each output pad over a long wire
+    # In shift the SPI output leaves through its 16 mA pad into 10 pF within 20 ns of its falling-edge register, and
+    # a small buffer's slow edge at the pad costs that path about half a nanosecond.
+    set pad_drivers 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm c2p] getNet] getFirstOutput]
+        if {$driver == "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {[regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]] &&
+                [get_property [get_pins [$driver_inst getName]/X] slew_max] > 0.3} {
+            $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr pad_drivers
+        }
+    }
+    puts "ECO: $pad_drivers output pad drivers sized up"
+
     # Put a buffer beside each group of clock pins with a slow edge, eight pins at most
     # Leaf nets whose flops lie on both sides of a macro are routed around it, up to 1 mm for 300 um of placement.
     set clusters [dict create]
