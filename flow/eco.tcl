@@ -82,6 +82,19 @@ if {$open > 0} {
     read_spef -corner slow $out_dir/routed.spef
     read_spef -corner fast $out_dir/routed.spef
 
+    # Legalize once with every cell locked, which readies the detailed placer that insert_buffer calls
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] == "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
     # Buffer the core side of each input pad whose net breaks the pad's slew limit, beside its nearest load
     # Repair leaves nets that a pad drives alone.
     set pad_buffers 0
@@ -110,7 +123,7 @@ if {$open > 0} {
     }
     puts "ECO: $pad_buffers input pads buffered"
 
-    # Size up the buffer that drives each output pad over a long wire
+    # Put a large buffer beside each small one that drives an output pad over a long wire
     # In shift the SPI output leaves through its 16 mA pad into 10 pF within 20 ns of its falling-edge register, and
     # a small buffer's slow edge at the pad costs that path about half a nanosecond.
     set pad_drivers 0
@@ -125,11 +138,14 @@ if {$open > 0} {
         set driver_inst [$driver getInst]
         if {[regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]] &&
                 [get_property [get_pins [$driver_inst getName]/X] slew_max] > 0.3} {
-            $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            lassign [$driver_inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/c2p] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name pad_driver_$pad_drivers -net_name pad_driver_net_$pad_drivers
             incr pad_drivers
         }
     }
-    puts "ECO: $pad_drivers output pad drivers sized up"
+    puts "ECO: $pad_drivers output pads given a large driver"
 
     # Put a buffer beside each group of clock pins with a slow edge, eight pins at most
     # Leaf nets whose flops lie on both sides of a macro are routed around it, up to 1 mm for 300 um of placement.
