@@ -76,14 +76,21 @@ bond_pad = layout.cell(layout.add_pcell_variant(library, declaration.id(),
                                                 {"diameter": f"{bond_pad_size}u", "shape": "square"}))
 bond_box = bond_pad.bbox()
 
-# Put a bond pad on the outer edge of every pad cell, over its pad pin
+# Put a bond pad beyond the outer edge of every pad cell, joined to its pad pin by a neck on the pin's layers
+# The pad pin is a 3 um strip on Metal3 to TopMetal2, and the kit's rule Pad.fR wants the metal that leaves the pad
+# window to run at least 7 um, so the neck makes it 10 um.
+neck_length = 7.0
+neck_layers = [layout.layer(number, 0) for number in (30, 50, 67, 126, 134)]
 pads = 0
 pad_insts = [inst for inst in chip.each_inst() if layout.cell(inst.cell_index).name.startswith("sg13g2_IOPad")]
 for inst in pad_insts:
     local = pya.DCplxTrans(1.0, 0, False, 40.0 - bond_box.center().x * layout.dbu,
-                           -bond_pad_size / 2 - bond_box.center().y * layout.dbu)
+                           -neck_length - bond_pad_size / 2 - bond_box.center().y * layout.dbu)
     placement = inst.dcplx_trans * local
     chip.insert(pya.DCellInstArray(bond_pad.cell_index(), placement))
+    neck = pya.DBox(40.0 - bond_pad_size / 2, -neck_length, 40.0 + bond_pad_size / 2, 0.0)
+    for layer_index in neck_layers:
+        chip.shapes(layer_index).insert(inst.dcplx_trans * neck)
     pads += 1
 step(f"{pads} bond pads")
 
