@@ -86,7 +86,21 @@ proc top_via {rows columns} {
     return $via
 }
 
+# Fill an overlap of TopMetal1 and TopMetal2 with TopVia2, unless pdngen's own vias already join it there
+# Two arrays on different grids would merge or crowd their cuts (TV2.a, TV2.b).
 proc fill_top_vias {swire left bottom right top} {
+    global tech
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            set via [$box getTechVia]
+            if {$via == "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[$via getBottomLayer] == [$tech findLayer TopMetal1] && [$via getTopLayer] == [$tech findLayer TopMetal2]} {
+                return
+            }
+        }
+    }
     set columns [expr {int(($right - $left - 1000 + 1060) / 1960)}]
     set rows [expr {int(($top - $bottom - 1000 + 1060) / 1960)}]
     if {$columns >= 1 && $rows >= 1} {
@@ -132,6 +146,12 @@ foreach side {south north} {
                 }
             }
         }
+        set own_tm1 {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] == $tm1} {
+                lappend own_tm1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
         set straps {}
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] != $tm2 || [$box getDY] <= [$box getDX]} {
@@ -164,6 +184,17 @@ foreach side {south north} {
                 lassign $area other_left other_bottom other_right other_top
                 if {$other_right + $tm1_space > $left && $other_left - $tm1_space < $right &&
                     $other_top + $tm1_space > $low && $other_bottom - $tm1_space < $high} {
+                    set clear 0
+                    break
+                }
+            }
+            # A bridge beside the net's own TopMetal1 without touching it would leave a notch under 1.64 um (TM1.b)
+            foreach area $own_tm1 {
+                lassign $area own_left own_bottom own_right own_top
+                set near [expr {$own_right + $tm1_space > $left && $own_left - $tm1_space < $right &&
+                    $own_top + $tm1_space > $low && $own_bottom - $tm1_space < $high}]
+                set touching [expr {$own_right >= $left && $own_left <= $right && $own_top >= $low && $own_bottom <= $high}]
+                if {$near && !$touching} {
                     set clear 0
                     break
                 }
