@@ -59,8 +59,14 @@ picture-final: $(BACKEND_DIR)/final.odb
 
 .PHONY: picture-final
 
+# Run the own checks even when the command fails, and fail if either did
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the command's record check compares.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run signoff/hornpipe.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/hornpipe
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/hornpipe.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/hornpipe $(SIGNOFF_FLAGS) \
+		|| status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 .PHONY: signoff

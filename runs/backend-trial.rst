@@ -205,3 +205,33 @@ The earlier 0.15% and 0.46% of signoff-d16 came from the command's default sourc
 little. On the same depth-8 placement, supply vias block 43 to 76% less of Metal2 to Metal5 with the new grid, and
 the placement stage's routing estimate went from 2 to 3 overflowed routing cells (at the FIFO channel's mouth).
 The worst old-grid places were the bank macros' supply pins and the rows between the FIFO macros.
+
+eco-a, eco-b, eco-c
+-------------------
+
+Trials of the repair on extracted parasitics (``flow/eco.tcl``) on rel-1's routed database, 6 threads, each in a
+folder of its own. The stage extracts the routed wires with the platform's rules, repairs slew, capacitance, setup
+and hold on them, legalizes the new and resized cells with the others locked, tears up every wire and routes the
+whole design again.
+
+eco-a ran the script of 533f542. The full re-route converged to no violation in about 30 minutes, and antenna repair
+left no net. Own extraction, ns::
+
+    Slack: routed slow setup worst -2.175 ns, total -16.641 ns, 27 endpoints
+    Slack: routed fast hold worst -0.077 ns, total -0.361 ns, 16 endpoints
+    ECO: 84 timing and electrical violations after routing
+    Slack: repaired slow setup worst -2.130 ns, total -15.492 ns, 18 endpoints
+    Slack: repaired slow hold worst -0.037 ns, total -0.074 ns, 2 endpoints
+    Slack: repaired fast hold worst -0.066 ns, total -0.132 ns, 2 endpoints
+    ECO: 45 timing and electrical violations after repair
+
+The setup misses left are the scan input paths of rel-1, which no repair can mend. The clock-gate enables of the
+upstream receiver fell from 3.73 to 2.93 ns of slew against 2.51, and two hold paths were short after the re-route,
+so the margins went up to 40% on slew, 30% on capacitance and 0.12 ns on hold (e2adc08). The stage also gained
+buffers beside clock pins with slow edges and repeated antenna rounds.
+
+eco-b ran e2adc08 with a master swap of small output pad drivers added. It stopped with ``EST-0104 inconsistent
+parasitics state`` right after the swap. The swap then became an inserted buffer, which crashed the detailed placer
+in a test of those steps alone (SIGFPE in ``pointOffMacro``, since no legalization had run in that session) until
+one legalization with every cell locked came first. eco-c ran that script (1b28650): it inserted one pad driver and
+67 clock buffers and went on into repair, and was then stopped to free the cores for the release runs.

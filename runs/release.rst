@@ -109,3 +109,40 @@ the fill between routes (fill-a) joined the flow. The front-end and well decks w
 deck had not started. The next release run takes the new fill and the fixes above.
 
 ``.ci/run`` on a fresh clone of 73498ae (ci-4) exited 0 in about 10 minutes with the same results as ci-3.
+
+rel-1f
+------
+
+The same database as rel-1, streamed again by ``make gds`` at 533f542 with the fill between routes
+(``flow/metal_fill.py``), then ``make signoff`` with 6 threads in a checkout of its own. Only the GDS stage ran
+again. DRC finished this time, after 96 minutes::
+
+    PASS  design, size, structure, equiv, placement, crossings (14 of 14), grid, parasitics, corners, coverage,
+          bench (17 of 17), exceptions, constrained, sdc, macros, power, gatesim (24 of 24), ir, lvs (26 of 26),
+          rtl, mutants, goals
+    OPEN  antenna, electrical, slack, clocks, routing    the figures of rel-1, from the same database
+    OPEN  drc          3 of 11 items passed, 5746 s
+            fail rule/Pad.fR_M3: 63 of '6.9. Pad.fR_M3 : Min. recommended M3 exit length is 7.0 um'
+            (and 63 each on Metal4, Metal5 and TopMetal1, 81 on TopMetal2)
+            fail rule/TM1.b: 4 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.'
+            fail rule/TV2.a: 205 of '5.24. TV2.a : Min. and max. TopVia2 width: 0.9 um'
+            fail rule/TV2.b: 205 of '5.24. TV2.b : Min. TopVia2 space: 1.06 um'
+    ERROR record       runs/signoff.csv has no row for hornpipe: run once with --record, and commit it
+    SIGNOFF FAIL hornpipe (not signed off)
+
+The density deck, the front-end and well decks and all six extra decks ended with no marker, so the fill between
+routes holds every window. The back-end deck has three causes:
+
+- Pad.fR on every pad: the pad pin is a 3 um strip on Metal3 to TopMetal2 at the pad cell's outer edge, and the bond
+  pad abutted it, so the metal leaving the pad window ran 3 um against the 7 um that the rule asks. The bond pad now
+  sits 7 um further out with a neck on the pin's layers (d5d3a2f). The rule's derivation, run on its own on rel-1's
+  stream before and after the change, went from 63, 63, 63, 63 and 81 markers to none.
+- TV2.a and TV2.b on the north ring: where a pad strap meets the ring, the TopVia2 arrays that the grid script adds
+  overlapped pdngen's own arrays on another grid in 21 places, which merged or crowded the cuts.
+- TM1.b: four TopMetal1 bridges of pad straps passed within 1.64 um of the net's own TopMetal1.
+
+The last two are fixed in the grid script (de6e073), which takes effect from the power grid stage on: on rel-1's
+placement it leaves no overlapping array and joins 106 straps instead of 110. The record check is new to this
+version of the command and wants one run with ``--record``, whose figures are then committed in
+``runs/signoff.csv``. The routing check's ``top_layer`` item was tried again and fails as before (a tool row). The
+own checks were not run again, since the database is that of rel-1.
