@@ -69,16 +69,8 @@ if {$open > 0} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Repair, then legalize with the unchanged cells locked, so that only new and resized cells move
-    # Global routing takes the route stage's layer adjustments, so that the repaired nets find the same room.
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.2
-    set_global_routing_layer_adjustment Metal4 0.05
-    set_global_routing_layer_adjustment Metal5 0.05
-    global_route -start_incremental
-
-    # Give repair global-route estimates for the nets that it changes, and the extracted wires for the rest
-    estimate_parasitics -global_routing
+    # Give repair placement estimates for the nets that it changes, and the extracted wires for the rest
+    estimate_parasitics -placement
     read_spef -corner slow $out_dir/routed.spef
     read_spef -corner fast $out_dir/routed.spef
 
@@ -180,9 +172,10 @@ if {$open > 0} {
     puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
     # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
     # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns.
+    # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
     repair_design -slew_margin 40 -cap_margin 30
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.12 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -210,7 +203,16 @@ if {$open > 0} {
         }
     }
     puts "ECO: $torn nets to route again"
-    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+
+    # Route globally afresh with the route stage's layer adjustments
+    # An incremental global route of every net stopped on rel-2 with congestion (GRT-0116) that the full router,
+    # with its congestion iterations, resolves; the detailed router takes any overflow that is left.
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.2
+    set_global_routing_layer_adjustment Metal4 0.05
+    set_global_routing_layer_adjustment Metal5 0.05
+    global_route -congestion_iterations 60 -allow_congestion -verbose \
+        -congestion_report_file $out_dir/reports/congestion_eco.rpt
     detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
 
     # Repair antennas on the new wires, and route again until none is left
