@@ -146,3 +146,33 @@ placement it leaves no overlapping array and joins 106 straps instead of 110. Th
 version of the command and wants one run with ``--record``, whose figures are then committed in
 ``runs/signoff.csv``. The routing check's ``top_layer`` item was tried again and fails as before (a tool row). The
 own checks were not run again, since the database is that of rel-1.
+
+rel-2
+-----
+
+The flow of d5d3a2f by ``make`` in a checkout of its own, 6 threads for the back end, on the synthesis and global
+placement of rel-1 (both unchanged in content). It brought every chain head onto a falling-edge flip-flop, the
+test clock multiplexers' taps balanced for all their registers, the transmit output changes, the repair after
+routing in the chain, repeated antenna rounds and the bond pad necks. It stopped in the repair after routing::
+
+    Clock tree: u_core.u_clk_ds_mux.u_mux/A1 moved up 5 levels, 319 registers at 3.376 ns   (mean 3.267 ns)
+    Clock tree: 32 buffers on slow edges towards the transmit pads
+    Slack: repaired slow setup worst 0.017 ns ... fast hold worst 0.023 ns         (clock tree, placement RC)
+    Slack: repaired slow setup worst 0.064 ns ... fast hold worst -0.046 ns, 2     (global-route RC)
+    [INFO DRT-0199]   Number of violations = 0.                                   (after four antenna rounds)
+    Slack: routed slow setup worst -1.643 ns, total -4.062 ns, 9 endpoints        (own extraction)
+    ECO: 160 timing and electrical violations after routing
+    [INFO RSZ-0038] Inserted 169 buffers in 237 nets.
+    ECO: 77 buffers beside clock pins with slow edges
+    [INFO RSZ-0046] Found 410 endpoints with hold violations.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+On the routed database before that repair, the scan input paths into the chain heads, which missed by up to
+2.44 ns on rel-1, pass with 0.59 ns to spare at the worst (``us_tx.tx_data[4]``), and the transmit ports pass in
+func at the slow corner. The misses left are the upstream receiver's byte-buffer head pointer and clock-gate
+enables (-1.64 ns, slew again) and two BIST compare registers (-0.15 ns), which the repair is there for.
+
+The repair's incremental global route of every torn-up net stopped on congestion that the route stage's full global
+route had not had. The stage now routes globally afresh with the route stage's settings (0fa682c). Its re-run on
+rel-2's database is eco-d; the release run went on as rel-3, since the fix of the grid (de6e073) had landed in the
+meantime and rel-2's checkout could not take the new repair without taking it too.
