@@ -235,3 +235,28 @@ parasitics state`` right after the swap. The swap then became an inserted buffer
 in a test of those steps alone (SIGFPE in ``pointOffMacro``, since no legalization had run in that session) until
 one legalization with every cell locked came first. eco-c ran that script (1b28650): it inserted one pad driver and
 67 clock buffers and went on into repair, and was then stopped to free the cores for the release runs.
+
+eco-d
+-----
+
+The repair after routing of 0fa682c on rel-2's routed database, 6 threads: repair on placement estimates for the
+nets it changes and the extracted wires for the rest, then a fresh global route of every net with the route stage's
+settings. Global routing ended with no overflow, the detailed router with no violation after its antenna rounds, and
+no net breaks the antenna rule. Own extraction::
+
+    Slack: routed slow setup worst -1.643 ns, total -4.062 ns, 9 endpoints
+    Slack: routed fast hold worst -0.054 ns, total -0.088 ns, 3 endpoints
+    ECO: 160 timing and electrical violations after routing
+    Slack: repaired slow setup worst -0.907 ns, total -2.458 ns, 5 endpoints
+    Slack: repaired slow hold worst 0.057 ns, total 0.000 ns, 0 endpoints
+    Slack: repaired fast hold worst -0.029 ns, total -0.053 ns, 2 endpoints
+    ECO: 59 timing and electrical violations after repair
+
+What is left is one cause. The upstream receiver's byte-buffer head pointer and the enables of its clock gates
+(``gen_byte[*].u_gate``) still miss setup by up to 0.91 ns and slew by up to 0.83 ns (3.34 ns against 2.51). Each
+enable is a single ``nor2_1`` whose one load, the clock gate, lies across a macro from it: ``gen_byte[26]``'s
+enable is driven from (1598, 953) um and its gate sits at (1579, 794) um, with the byte's flip-flops on both
+sides. The pins are 180 um apart, which repair estimates, but the edge is that of a far longer wire, so the routed
+wire runs round the macro. The macro grid's Metal5 stripes over the macros would explain the detour; that was not
+checked. This calls for the byte buffer to be kept on one side of the macro in placement, or a repair that times on
+global routes; neither was tried yet.
