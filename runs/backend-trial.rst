@@ -254,9 +254,10 @@ no net breaks the antenna rule. Own extraction::
 
 What is left is one cause. The upstream receiver's byte-buffer head pointer and the enables of its clock gates
 (``gen_byte[*].u_gate``) still miss setup by up to 0.91 ns and slew by up to 0.83 ns (3.34 ns against 2.51). Each
-enable is a single ``nor2_1`` whose one load, the clock gate, lies across a macro from it: ``gen_byte[26]``'s
-enable is driven from (1598, 953) um and its gate sits at (1579, 794) um, with the byte's flip-flops on both
-sides. The pins are 180 um apart, which repair estimates, but the edge is that of a far longer wire, so the routed
-wire runs round the macro. The macro grid's Metal5 stripes over the macros would explain the detour; that was not
-checked. This calls for the byte buffer to be kept on one side of the macro in placement, or a repair that times on
-global routes; neither was tried yet.
+enable is a single ``nor2_1`` with one load, the clock gate: ``gen_byte[26]``'s enable is driven from (1598, 953) um
+and its gate sits at (1579, 794) um. A walk over the net's routed segments found about 212 um (88 um on Metal5, 79
+on Metal4, 36 on Metal3, 8 on Metal2), while its extracted wire capacitance is 259 fF (97 fF to ground, the rest
+coupled to many neighbours), about six times what that length should carry, and repair, which estimates the wire
+from the pins' places, sees no need to act. Whether the walk missed segments or the extraction adds capacitance
+was not settled; the wire's Metal5 run crosses a macro, and the extraction's handling of the macro's obstructions is
+the first thing to check.
