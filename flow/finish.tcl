@@ -4,6 +4,92 @@ source [file dirname [info script]]/load.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
+# Sum logic and decap area in 100 um bins of the core, by overlap, as the route stage does
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set bin [expr {100 * $dbu}]
+proc bin_areas {} {
+    global block core bin dbu
+    set areas [dict create]
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![[$inst getMaster] isCore] || [regexp {^sg13g2_(fill|antennanp)} $name]} {
+            continue
+        }
+        set kind [expr {[string match sg13g2_decap_* $name] ? "decap" : "logic"}]
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - [$core xMin]}]
+        set y0 [expr {[$box yMin] - [$core yMin]}]
+        set x1 [expr {[$box xMax] - [$core xMin]}]
+        set y1 [expr {[$box yMax] - [$core yMin]}]
+        for {set column [expr {$x0 / $bin}]} {$column <= ($x1 - 1) / $bin} {incr column} {
+            set overlap_x [expr {min($x1, ($column + 1) * $bin) - max($x0, $column * $bin)}]
+            for {set row [expr {$y0 / $bin}]} {$row <= ($y1 - 1) / $bin} {incr row} {
+                set overlap_y [expr {min($y1, ($row + 1) * $bin) - max($y0, $row * $bin)}]
+                set area [expr {double($overlap_x) * $overlap_y / $dbu / $dbu}]
+                if {[dict exists $areas $column,$row,$kind]} {
+                    set area [expr {$area + [dict get $areas $column,$row,$kind]}]
+                }
+                dict set areas $column,$row,$kind $area
+            }
+        }
+    }
+    return $areas
+}
+
+# Top up decap in every bin that the repair after routing left under 5.5% of its logic
+# Each new cell keeps a free site on either side, out of reach of the router's Metal1 patches at neighbouring pins
+# (M1.b), and needs no wire, since it joins the rails by abutment.
+set decap_master [[ord::get_db] findMaster sg13g2_decap_4]
+set decap_width [$decap_master getWidth]
+set decap_area [expr {double($decap_width) * [$decap_master getHeight] / $dbu / $dbu}]
+set topped 0
+set areas [bin_areas]
+foreach key [dict keys $areas *,logic] {
+    lassign [split $key ,] column row
+    set logic [dict get $areas $key]
+    set decap [expr {[dict exists $areas $column,$row,decap] ? [dict get $areas $column,$row,decap] : 0.0}]
+    set missing [expr {0.055 * $logic - $decap}]
+    if {$missing <= 0} {
+        continue
+    }
+    set left [expr {[$core xMin] + $column * $bin}]
+    set bottom [expr {[$core yMin] + $row * $bin}]
+    foreach core_row [$block getRows] {
+        set row_box [$core_row getBBox]
+        if {$missing <= 0 || [$row_box yMin] < $bottom || [$row_box yMax] > $bottom + $bin} {
+            continue
+        }
+        set site [[$core_row getSite] getWidth]
+        set taken {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax] &&
+                    [$box xMax] > $left && [$box xMin] < $left + $bin} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        lappend taken [list [expr {$left + $bin}] [expr {$left + $bin}]]
+        set free [expr {max($left, [$row_box xMin])}]
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span span_left span_right
+            set x [expr {[$row_box xMin] + (($free - [$row_box xMin] + 2 * $site - 1) / $site) * $site}]
+            while {$missing > 0 && $x + $decap_width + $site <= min($span_left, [$row_box xMax])} {
+                set decap_inst [odb::dbInst_create $block $decap_master "decap_finish_$topped"]
+                $decap_inst setOrient [$core_row getOrient]
+                $decap_inst setLocation $x [$row_box yMin]
+                $decap_inst setPlacementStatus PLACED
+                set missing [expr {$missing - $decap_area}]
+                set x [expr {$x + $decap_width + 2 * $site}]
+                incr topped
+            }
+            set free [expr {max($free, $span_right)}]
+        }
+    }
+}
+global_connect
+puts "Finish: $topped decap cells added where the repair left a bin under 5.5%"
+
 # Fill the rows with plain fill cells
 # Decap as fill would land beside routed Metal1 and break its spacing (M1.b), so it went in before routing.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
