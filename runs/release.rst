@@ -176,3 +176,44 @@ The repair's incremental global route of every torn-up net stopped on congestion
 route had not had. The stage now routes globally afresh with the route stage's settings (0fa682c). Its re-run on
 rel-2's database is eco-d; the release run went on as rel-3, since the fix of the grid (de6e073) had landed in the
 meantime and rel-2's checkout could not take the new repair without taking it too.
+
+rel-3
+-----
+
+The flow of 43414a7 by ``make gds`` in a checkout of its own, 6 threads for the back end, then ``signoff run
+--record -j 12`` and ``make own-checks``. It is rel-2 with the grid fix (de6e073), the repair after routing that
+routes globally afresh (0fa682c) and the decap top-up in the finish stage (43414a7). Synthesis, global placement
+and the clock tree came out equal to rel-2's. The finish stage first failed ``check_decap`` on 43414a7's parent
+(one bin at (763, 2063) um with 4.70%, where the repair had added cells); the top-up added three cells there.
+Flow::
+
+    Power grid: joined 106 north and south pad straps to the ring, 39 left out beside the other net
+    Slack: repaired slow setup worst 0.064 ns ... fast hold worst -0.046 ns, 2     (global-route RC)
+    [INFO DRT-0199]   Number of violations = 0.
+    Slack: repaired slow setup worst -0.907 ns, total -2.458 ns, 5 endpoints      (after the repair, own RC)
+    Slack: repaired fast hold worst -0.029 ns, total -0.053 ns, 2 endpoints
+    [INFO ANT-0002] Found 0 net violations.
+    Finish: 3 decap cells added where the repair left a bin under 5.5%
+    Finish: logic      37289 cells,    665976 um2
+    check_decap: 276 bins hold logic, 0 below 5%, lowest 5.74%
+
+Sign-off, the groups that had reported when this was written::
+
+    PASS  design, size, structure, equiv, bench (17 of 17), placement, crossings (14 of 14), grid, coverage,
+          parasitics, corners, constrained, exceptions, sdc, gatesim (24 of 24), macros
+    FAIL  antenna      pending/*: nothing fails under the pending row hornpipe:antenna: remove the row
+    OPEN  slack        setup/func/slow: -1.4431 ns, u_us_rx.byte_read_q[0] to u_us_rx.byte_head_q[5]/D;
+                       18 of 11852 endpoints miss (the same in bist)
+                       hold/func/fast: -0.010273 ns, u_us_rx.beat_data[5] to u_vault0.u_wdq1.u_macro/A_DIN[29];
+                       1 of 11713 (the same in shift and bist)
+    OPEN  electrical   slew/slow: 48 pins over; worst u_us_rx.gen_byte[26].u_gate.u_cell/GATE 3.728 ns (2.507)
+                       capacitance/slow: 16 pins over; worst place15237/X 386.3 fF (300)
+    OPEN  clocks       port_skew/shift/slow/clk_core: 1.2762 ns (at most 1.2), bist_bank1_dout[33]/CLK at 4.282,
+                       mean 3.005; 2 of 5211 port registers over
+
+Against rel-1, the scan input paths into the chain heads (-2.44 ns on rel-1), the transmit outputs in func and
+bist (-0.68 and -1.33 ns), the shift-mode hold in the FIFO's publish logic, the clock slew at the byte-buffer flops
+and the port skew of the FIFO domain in shift (1.629 ns) all pass, and no net breaks the antenna rule. The upstream
+outputs pass setup with 0.75 ns to spare and ``spi_miso`` in shift with 0.12 ns. What misses is the upstream
+receiver's byte-buffer enable logic (eco-d), one hold path by 10 ps, and two registers in shift behind a clock
+buffer that the repair put beside slow clock pins, 76 ps over the port skew bar.

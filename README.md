@@ -8,82 +8,90 @@ macros inside a ring of 63 pads.
 
 ![Routed design](runs/final.png)
 
-*Routed design, run rel-1 (commit e9c3fcb), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
+*Routed design, run rel-3 (commit 43414a7), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
 vault 0 dark blue, vault 1 light blue, upstream receiver green, downstream receiver and FIFO logic amber, merge
 purple, pads grey, fill and decap grey.*
 
 ## Status
 
-The design is **not signed off**. The whole chip has run from RTL to a GDS with pads, bond pads, seal ring and fill
-by `make`, and the full `signoff run` has been made on it in every mode at the slow, typical and fast corners (run
-rel-1); every group reported except DRC, which had not finished when this landed. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at ca7d0b8, the RTL of rel-1:
-from there on an RTL change needs a reason from a report, a review or a failing test (`doc/plan.rst`, RTL freeze).
+The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
+`make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. Run
+rel-1f (533f542) is the first complete one, DRC included. The release run rel-3 (43414a7) carries the fixes that
+rel-1f called for; its sign-off was still running DRC, LVS, IR drop and mutants when this landed, and the figures
+below from rel-3 are those of the groups that had reported. Every miss is listed with its figure in
+`signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review
+or a failing test, and the one made since (an assertion, with no change to the netlist) is listed in
+`doc/plan.rst`, section RTL freeze.
 
 Closed:
 
 - The specification, the protocol models (both pass), the RTL of every unit at full size, and the testbench's
   twelve runs, with coverage (99.3% of lines, 98.2% of branches) and mutants (26 of 30, 19 of 20 in control logic).
-- The link start: INIT is a request or an answer, which the link model checks and the bench's `stale_init` run
-  tests in 37 cases (*Hornpipe-AMB interface*, section Link start).
-- On the release layout: equivalence, gate-level simulation of every run, structure, size, placement, macros, the
-  power grid, static IR drop at the BIST peak, parasitics, corners, SDC checks, crossings and LVS; the project's
-  own checks (scan shift through all 16 chains, the four-state reset check, the full BIST and both latencies on the
-  final netlist, die size, decap, spares, signal layers, TopMetal2 spacing, IR drop of both workloads).
+- On rel-3: equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid,
+  parasitics, corners, SDC checks, exceptions, crossings, antennas (no net over the rule), clock slew, every port
+  budget (the scan input paths into the chain heads and the transmit outputs, which missed on rel-1, pass), and
+  port skew in func and bist.
+- On rel-1f: LVS, static IR drop at the BIST peak, density and every DRC deck but the back-end one, and the
+  project's own checks on the rel-1 database (scan shift through all 16 chains, the four-state reset check, the
+  full BIST and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing, IR
+  drop of both workloads).
 - `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-1 database.
 
-Open, with the cause of each (details in `runs/release.rst`):
+Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
 
-- Setup at the slow corner: the scan input paths into chain heads far from their pads (-2.44 ns, 32 endpoints),
-  and the upstream forwarded-clock outputs (-0.68 ns in func, -1.33 ns in bist from the BIST result register).
-- Hold: 5 endpoints in func at the fast corner (-0.04 ns) and 9 to 14 in shift (-0.09 ns).
-- Slew and capacitance: the upstream receiver's byte-buffer clock-gate enables (3.7 ns), BIST data nets, and the
-  write enable of one write data queue macro; clock slew at the byte-buffer flops at the typical corner; port skew
-  of the FIFO domain in shift mode.
-- Two antenna nets. DRC of rel-1 had not finished when this landed; the fill between routes that the density
-  windows needed (`flow/metal_fill.py`) joined the flow after rel-1 was streamed.
-- The repair on extracted parasitics (`make eco`), which the slew misses call for, has not yet routed clean and
-  stays out of the chain.
+- Setup at the slow corner, -1.44 ns on 18 endpoints: the upstream receiver's byte-buffer head pointer, the
+  enables of its clock gates and three BIST compare registers. The enable nets' extracted capacitance is about six
+  times what their routed length suggests, so the repair after routing does not act on them; the cause is not yet
+  found (eco-d).
+- Slew on the same enables (3.73 ns against 2.51) and capacitance on 16 pins (386 fF against 300 at worst).
+- Hold -0.010 ns on one path at the fast corner; port skew in shift 1.276 ns against 1.2 on two registers behind
+  a clock buffer of the repair.
+- DRC: rel-1f's back-end deck marked Pad.fR on every pad and TopVia2 and TopMetal1 rules on the ring lines; both are
+  fixed in the flow and in rel-3, whose DRC had not finished.
 - The routing check's `top_layer` item counts the chip's ports on the bond pads; it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in.
+- The command's `record` check wants the committed figures of a run made with `--record` (`runs/signoff.csv`);
+  rel-3 runs with it, and its figures land once it ends.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded (R26); the host retries by time-out.
 
 ## Targets and results
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
-limits in `signoff/hornpipe.limits.toml` and the plan. Run rel-1 is the release run of e9c3fcb (`runs/release.rst`).
+limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's database (e9c3fcb) streamed again at
+533f542; rel-3 is the release run of 43414a7 (`runs/release.rst`).
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | e9c3fcb, rel-1 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | e9c3fcb, rel-1 |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | e9c3fcb, rel-1 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | e9c3fcb, rel-1 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | e9c3fcb, rel-1 |
-| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | met | e9c3fcb, rel-1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | met | e9c3fcb, rel-1 |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 43414a7, rel-3 |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL; on the final netlist of rel-1 | met | 43414a7, rel-3; 533f542, rel-1f |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL; on the final netlist of rel-1 | met | 43414a7, rel-3; 533f542, rel-1f |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 43414a7, rel-3 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 43414a7, rel-3 |
+| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 43414a7, rel-3; e9c3fcb, rel-1 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | met | 533f542, rel-1f |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
-| Placed cells | about 30,000 | 30,252 at placement, 36,830 logic cells after the tree, repair and spares | met | e9c3fcb, rel-1 |
-| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | e9c3fcb, rel-1 |
-| Setup, all modes, slow corner, extracted | no miss | -2.438 ns (scan inputs into chain heads, 32 endpoints); -0.684 ns at `us_tx_frame`; -1.328 ns in bist | open | e9c3fcb, rel-1 |
-| Hold, all modes, slow and fast corners | no miss | -0.038 ns (5 endpoints, fast, func); -0.090 ns (9 endpoints, slow, shift) | open | e9c3fcb, rel-1 |
-| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in func; 1.629 ns in shift, 0.565 ns in bist | open | e9c3fcb, rel-1 |
-| Slew and capacitance | Liberty limits | 42 pins over at slow (worst 3.73 ns); 21 over capacitance | open | e9c3fcb, rel-1 |
-| Clock slew | 150 ps | 232.7 ps at 13 flops at the typical corner | open | e9c3fcb, rel-1 |
-| Crossings | every crossing listed and of its scheme | 14 of 14 items with the entries of af14e75 | met | af14e75, crossings-1 |
-| Global-route overflow and router violations | 0 | 0 and 0 | met | e9c3fcb, rel-1 |
-| Antenna | clean | 2 nets (ratio 283.6 and 312.1 against 200) | open | e9c3fcb, rel-1 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | 0.48% VDD, 0.59% VSS (sign-off); own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | e9c3fcb, rel-1 |
-| Decap | 5% in every 100 um bin with logic | 7.26% overall, lowest bin 5.85% | met | e9c3fcb, rel-1 |
+| Placed cells | about 30,000 | 30,252 at placement, 37,289 logic cells after the tree, repair and spares | met | 43414a7, rel-3 |
+| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 43414a7, rel-3 |
+| Setup, all modes, slow corner, extracted | no miss | -1.443 ns, 18 endpoints (byte-buffer head pointer and clock-gate enables, BIST compare); ports pass | open | 43414a7, rel-3 |
+| Hold, all modes, slow and fast corners | no miss | -0.010 ns on one path at the fast corner | open | 43414a7, rel-3 |
+| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in func and bist; 1.276 ns in shift on 2 registers | open | 43414a7, rel-3 |
+| Slew and capacitance | Liberty limits | 48 pins over slew at slow (worst 3.73 ns); 16 over capacitance | open | 43414a7, rel-3 |
+| Clock slew | 150 ps | met | met | 43414a7, rel-3 |
+| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route | met | 43414a7, rel-3 |
+| Antenna | clean | no net over the rule | met | 43414a7, rel-3 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | 0.48% VDD, 0.59% VSS (sign-off); own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | 533f542, rel-1f; e9c3fcb, rel-1 |
+| Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
 | Spares | about 1.5%, a group within 250 um of any logic | 1.87%, farthest logic cell 235 um | met | e9c3fcb, rel-1 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 flops, every pattern out after its length | met | e9c3fcb, rel-1 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; shift passed on rel-1's netlist | met | 43414a7, rel-3 (chains); e9c3fcb, rel-1 (shift) |
 | BIST on the final netlist | done and pass | pass after 71,692 cycles | met | e9c3fcb, rel-1 |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | e9c3fcb, rel-1 |
 | Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | e9c3fcb, rel-1 |
-| GDS with bond pads, seal ring and fill | density rules met | streamed with bond pads, seal ring and the kit's fill; the fill between routes meets every window on route-a's GDS | open until a release run has it | e9c3fcb, rel-1; e91daa2, fill-a |
-| DRC | clean, no waiver | not finished when this landed: four of six extra decks with no marker, density 12 low windows (rel-1 was streamed before the fill between routes), front-end, well and back-end decks unfinished; with the new fill route-a's GDS passes the density deck and the metal tables | open | e9c3fcb, rel-1; e91daa2, fill-a |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | e9c3fcb, rel-1 |
-| `signoff run` in full | SIGNOFF PASS | not signed off: antenna, electrical, slack and clocks fail, routing open on a tool row, DRC unfinished; misses in `signoff/pending` | open | e9c3fcb, rel-1 |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 533f542, rel-1f |
+| DRC | clean, no waiver | rel-1f: every deck clean but the back-end one (Pad.fR, TV2.a, TV2.b, TM1.b, 747 markers), whose causes are fixed; rel-3 not finished | open | 533f542, rel-1f |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 533f542, rel-1f |
+| `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks and DRC open, routing open on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 8 min 13 s, exit 0 | met | 588e498, ci-5 |
 
 ## Using the repository
