@@ -21,6 +21,11 @@ proc extract_routed {name} {
     read_spef -corner slow $out_dir/$name.spef
     read_spef -corner fast $out_dir/$name.spef
 }
+
+# Keep the routed database as it is, in case nothing needs repair
+# Extraction drops the router's patches (Metal2 to Metal4 minimum area), so every database is written before it,
+# under a partial name that becomes the stage's checkpoint only once the stage has ended.
+write_db $out_dir/eco.odb.part
 extract_routed routed
 report_corner_slack routed
 
@@ -224,6 +229,7 @@ if {$open > 0} {
     global_connect
     check_antennas -report_file $out_dir/reports/antenna_eco.rpt
 
+    write_db $out_dir/eco.odb.part
     extract_routed repaired
     report_corner_slack repaired
     puts "ECO: [open_items] timing and electrical violations after repair"
@@ -233,4 +239,4 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $ou
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $out_dir/reports/eco_hold.rpt
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $out_dir/reports/eco_hold.rpt
 puts "ECO: [llength [$block getInsts]] instances"
-write_db $out_dir/eco.odb
+file rename -force $out_dir/eco.odb.part $out_dir/eco.odb
