@@ -43,6 +43,7 @@ ci-6            801124b   placement (CI)     --               --        --      
 rel-2           d5d3a2f   detailed route     -1.643 (own RC)  -4.06     -0.054  0        0 router --     --
 eco-d           0fa682c*  repair and route   -0.907 (own RC)  -2.46     -0.029  0        0 router --     --
 rel-3           43414a7   full sign-off      -1.443           -8.33     -0.010  0        running  37,289 665,976
+ci-7            bacd25b   placement (CI)     --               --        --      --       not run  --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
@@ -51,6 +52,6 @@ the clock waveform went to a 2.5 ns high phase and the core size was rounded to 
 be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which changes came during the run.
 
 Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verification.rst`` (bench-rtl, mutants-1,
-mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6); ``backend-trial.rst``
+mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d); ``release.rst``
 (rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3).

@@ -137,3 +137,10 @@ ci-6
 it ran to its end in 6 min 55 s with design, bench (17 of 17 items), coverage and mutants passing, the floorplan
 and scan check passing every item (the chains now start on falling-edge flip-flops) and ``signoff run --early``
 passing. The shell's exit status was not kept, so ci-6 stands only as a check of the changed steps.
+
+ci-7
+----
+
+``.ci/run`` in a fresh clone of bacd25b with HOME set to an empty folder, at low priority beside a sign-off run:
+exit 0 after 619 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
+placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.

@@ -92,7 +92,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | DRC | clean, no waiver | rel-1f: every deck clean but the back-end one (Pad.fR, TV2.a, TV2.b, TM1.b, 747 markers), whose causes are fixed; rel-3 not finished | open | 533f542, rel-1f |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 533f542, rel-1f |
 | `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks and DRC open, routing open on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 8 min 13 s, exit 0 | met | 588e498, ci-5 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 19 s, exit 0 | met | bacd25b, ci-7 |
 
 ## Using the repository
 
