@@ -48,6 +48,9 @@ Open, with the cause of each (details in `runs/release.rst` and `runs/backend-tr
   a clock buffer of the repair.
 - DRC: rel-1f's back-end deck marked Pad.fR on every pad and TopVia2 and TopMetal1 rules on the ring lines; both are
   fixed in the flow and in rel-3, whose DRC had not finished.
+- Routing rules on rel-3: 8,627 Metal2, 963 Metal3 and 196 Metal4 minimum-area markers and 8 Metal2 spacing ones.
+  The repair after routing wrote its database after extraction, which drops the router's patches; it writes it
+  before extraction since 0748f77, which no finished release run has yet.
 - The routing check's `top_layer` item counts the chip's ports on the bond pads; it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in.
 - The command's `record` check wants the committed figures of a run made with `--record` (`runs/signoff.csv`);
@@ -79,7 +82,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Slew and capacitance | Liberty limits | 48 pins over slew at slow (worst 3.73 ns); 16 over capacitance | open | 43414a7, rel-3 |
 | Clock slew | 150 ps | met | met | 43414a7, rel-3 |
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route | met | 43414a7, rel-3 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds 9,794 minimum-area and 8 spacing markers in the database written after extraction | open | 43414a7, rel-3 |
 | Antenna | clean | no net over the rule | met | 43414a7, rel-3 |
 | Static IR drop at the peak (BIST), fed at the pads | 1.6% | 0.48% VDD, 0.59% VSS (sign-off); own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | 533f542, rel-1f; e9c3fcb, rel-1 |
 | Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
@@ -91,7 +94,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 533f542, rel-1f |
 | DRC | clean, no waiver | rel-1f: every deck clean but the back-end one (Pad.fR, TV2.a, TV2.b, TM1.b, 747 markers), whose causes are fixed; rel-3 not finished | open | 533f542, rel-1f |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 533f542, rel-1f |
-| `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks and DRC open, routing open on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
+| `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks, routing and DRC open, one routing item on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 19 s, exit 0 | met | bacd25b, ci-7 |
 
 ## Using the repository
