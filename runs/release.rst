@@ -210,6 +210,10 @@ Sign-off, the groups that had reported when this was written::
                        capacitance/slow: 16 pins over; worst place15237/X 386.3 fF (300)
     OPEN  clocks       port_skew/shift/slow/clk_core: 1.2762 ns (at most 1.2), bist_bank1_dout[33]/CLK at 4.282,
                        mean 3.005; 2 of 5211 port registers over
+    PASS  power, mutants, ir, rtl, lvs (26 of 26)
+    FAIL  routing      rules/Min_Area/Metal2: 8627, Metal3: 963, Metal4: 196; rules/Metal_Spacing/Metal2: 8;
+                       top_layer as before (tool row)
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
 Against rel-1, the scan input paths into the chain heads (-2.44 ns on rel-1), the transmit outputs in func and
 bist (-0.68 and -1.33 ns), the shift-mode hold in the FIFO's publish logic, the clock slew at the byte-buffer flops
@@ -217,3 +221,6 @@ and the port skew of the FIFO domain in shift (1.629 ns) all pass, and no net br
 outputs pass setup with 0.75 ns to spare and ``spi_miso`` in shift with 0.12 ns. What misses is the upstream
 receiver's byte-buffer enable logic (eco-d), one hold path by 10 ps, and two registers in shift behind a clock
 buffer that the repair put beside slow clock pins, 76 ps over the port skew bar.
+
+The routing markers come from the repair stage, which wrote eco.odb after extracting its new wires; extraction
+drops the detailed router's patches. The stage writes its database before each extraction since 0748f77.

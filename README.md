@@ -17,8 +17,8 @@ purple, pads grey, fill and decap grey.*
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. Run
 rel-1f (533f542) is the first complete one, DRC included. The release run rel-3 (43414a7) carries the fixes that
-rel-1f called for; its sign-off was still running DRC, LVS, IR drop and mutants when this landed, and the figures
-below from rel-3 are those of the groups that had reported. Every miss is listed with its figure in
+rel-1f called for; its sign-off was still running DRC when this landed, and the figures below from rel-3 are
+those of the groups that had reported. Every miss is listed with its figure in
 `signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review
 or a failing test, and the one made since (an assertion, with no change to the netlist) is listed in
 `doc/plan.rst`, section RTL freeze.
@@ -28,13 +28,12 @@ Closed:
 - The specification, the protocol models (both pass), the RTL of every unit at full size, and the testbench's
   twelve runs, with coverage (99.3% of lines, 98.2% of branches) and mutants (26 of 30, 19 of 20 in control logic).
 - On rel-3: equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid,
-  parasitics, corners, SDC checks, exceptions, crossings, antennas (no net over the rule), clock slew, every port
-  budget (the scan input paths into the chain heads and the transmit outputs, which missed on rel-1, pass), and
-  port skew in func and bist.
-- On rel-1f: LVS, static IR drop at the BIST peak, density and every DRC deck but the back-end one, and the
-  project's own checks on the rel-1 database (scan shift through all 16 chains, the four-state reset check, the
-  full BIST and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing, IR
-  drop of both workloads).
+  static IR drop at the BIST peak, LVS, mutants, the density deck, parasitics, corners, SDC checks, exceptions,
+  crossings, antennas (no net over the rule), clock slew, every port budget (the scan input paths into the chain
+  heads and the transmit outputs, which missed on rel-1, pass), and port skew in func and bist.
+- On rel-1f: every DRC deck but the back-end one. On the rel-1 database: the project's own checks (scan shift
+  through all 16 chains, the four-state reset check, the full BIST and both latencies on the final netlist, die
+  size, decap, spares, signal layers, TopMetal2 spacing, IR drop of both workloads).
 - `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-1 database.
 
 Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
@@ -72,7 +71,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 43414a7, rel-3 |
 | Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 43414a7, rel-3 |
 | Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 43414a7, rel-3; e9c3fcb, rel-1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | met | 533f542, rel-1f |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | 43414a7, rel-3; 533f542, rel-1f |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,252 at placement, 37,289 logic cells after the tree, repair and spares | met | 43414a7, rel-3 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 43414a7, rel-3 |
@@ -84,16 +83,16 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
 | Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds 9,794 minimum-area and 8 spacing markers in the database written after extraction | open | 43414a7, rel-3 |
 | Antenna | clean | no net over the rule | met | 43414a7, rel-3 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | 0.48% VDD, 0.59% VSS (sign-off); own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | 533f542, rel-1f; e9c3fcb, rel-1 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; 0.48% VDD, 0.59% VSS on rel-1f; own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | 43414a7, rel-3; 533f542, rel-1f; e9c3fcb, rel-1 |
 | Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
 | Spares | about 1.5%, a group within 250 um of any logic | 1.87%, farthest logic cell 235 um | met | e9c3fcb, rel-1 |
 | Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; shift passed on rel-1's netlist | met | 43414a7, rel-3 (chains); e9c3fcb, rel-1 (shift) |
 | BIST on the final netlist | done and pass | pass after 71,692 cycles | met | e9c3fcb, rel-1 |
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | e9c3fcb, rel-1 |
 | Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | e9c3fcb, rel-1 |
-| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 533f542, rel-1f |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 43414a7, rel-3 |
 | DRC | clean, no waiver | rel-1f: every deck clean but the back-end one (Pad.fR, TV2.a, TV2.b, TM1.b, 747 markers), whose causes are fixed; rel-3 not finished | open | 533f542, rel-1f |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 533f542, rel-1f |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 43414a7, rel-3 |
 | `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks, routing and DRC open, one routing item on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 19 s, exit 0 | met | bacd25b, ci-7 |
 
