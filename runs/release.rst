@@ -224,3 +224,35 @@ buffer that the repair put beside slow clock pins, 76 ps over the port skew bar.
 
 The routing markers come from the repair stage, which wrote eco.odb after extracting its new wires; extraction
 drops the detailed router's patches. The stage writes its database before each extraction since 0748f77.
+
+DRC of rel-3 ended after 97 minutes, and with it the run::
+
+    OPEN  drc          3 of 8 items passed, 5840 s
+            fail rule/M2.a: 4, rule/M2.b: 8, rule/M2.d: 28715, rule/M3.d: 3295, rule/M4.d: 944
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL hornpipe (not signed off): 22 passed; failed: routing, antenna; open: drc, slack, clocks,
+    electrical
+
+The back-end deck no longer has the Pad.fR, TopVia2 and TopMetal1 markers of rel-1f; every deck but the back-end
+one and the minimum-area table is clean. What is left is the router's missing patches (the .d rules) and twelve
+width and notch markers at jogs, one of them where the routing check marks Metal2 spacing. The antenna check failed
+only because its pending row was still listed, and the row is gone. ``runs/signoff.csv`` is the file that this run
+wrote with ``--record``.
+
+rel-4
+-----
+
+The repair after routing of 0748f77, which writes its database before extraction, run by ``make gds`` on rel-3's
+routed database in a checkout of its own, then ``signoff run --only routing,antenna``::
+
+    PASS  antenna      1 of 1 items passed, 78 s
+    OPEN  routing      5 of 6 items passed, 269 s          (top_layer only, the tool row)
+
+So the minimum-area and spacing markers of rel-3 came from the dropped patches. The repair's own timing is that
+of eco-d, since the stage is otherwise unchanged. DRC and the other groups were not run on rel-4.
+
+The own checks (``make own-checks``) on rel-3 all pass: X check on the synthesized and final netlists, scan shift
+through all 16 chains, the full BIST on the final netlist (done and pass after 71,692 cycles) with pass-through and
+local read latencies of 3.5 and 5.5 cycles, die size (53.30% starting utilization), decap (7.18%, lowest bin
+5.74%), spares (1.81%, farthest logic cell 234 um), signal layers, TopMetal2 spacing and IR drop (BIST is the peak
+at 65.77 mW with 0.507% on VDD and 0.481% on VSS; the sustained workload draws 17.31 mW with 0.193% and 0.307%).

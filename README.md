@@ -15,13 +15,12 @@ purple, pads grey, fill and decap grey.*
 ## Status
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
-`make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. Run
-rel-1f (533f542) is the first complete one, DRC included. The release run rel-3 (43414a7) carries the fixes that
-rel-1f called for; its sign-off was still running DRC when this landed, and the figures below from rel-3 are
-those of the groups that had reported. Every miss is listed with its figure in
-`signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review
-or a failing test, and the one made since (an assertion, with no change to the netlist) is listed in
-`doc/plan.rst`, section RTL freeze.
+`make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners: on
+rel-1f (533f542) and on the release run rel-3 (43414a7), which carries the fixes that rel-1f called for. A later
+partial run, rel-4 (0748f77), shows that the routing check's minimum-area markers of rel-3 are gone with the repair
+stage's fix. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change
+after that needs a reason from a report, a review or a failing test, and the one made since (an assertion, with no
+change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
@@ -31,9 +30,9 @@ Closed:
   static IR drop at the BIST peak, LVS, mutants, the density deck, parasitics, corners, SDC checks, exceptions,
   crossings, antennas (no net over the rule), clock slew, every port budget (the scan input paths into the chain
   heads and the transmit outputs, which missed on rel-1, pass), and port skew in func and bist.
-- On rel-1f: every DRC deck but the back-end one. On the rel-1 database: the project's own checks (scan shift
-  through all 16 chains, the four-state reset check, the full BIST and both latencies on the final netlist, die
-  size, decap, spares, signal layers, TopMetal2 spacing, IR drop of both workloads).
+- On rel-3, the project's own checks: scan shift through all 16 chains, the four-state reset check, the full BIST
+  and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing, and IR drop
+  of both workloads.
 - `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-1 database.
 
 Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
@@ -45,15 +44,14 @@ Open, with the cause of each (details in `runs/release.rst` and `runs/backend-tr
 - Slew on the same enables (3.73 ns against 2.51) and capacitance on 16 pins (386 fF against 300 at worst).
 - Hold -0.010 ns on one path at the fast corner; port skew in shift 1.276 ns against 1.2 on two registers behind
   a clock buffer of the repair.
-- DRC: rel-1f's back-end deck marked Pad.fR on every pad and TopVia2 and TopMetal1 rules on the ring lines; both are
-  fixed in the flow and in rel-3, whose DRC had not finished.
-- Routing rules on rel-3: 8,627 Metal2, 963 Metal3 and 196 Metal4 minimum-area markers and 8 Metal2 spacing ones.
-  The repair after routing wrote its database after extraction, which drops the router's patches; it writes it
-  before extraction since 0748f77, which no finished release run has yet.
+- Routing rules and DRC on rel-3: 8,627 Metal2, 963 Metal3 and 196 Metal4 minimum-area markers in the routing
+  check, 32,966 in DRC (minimum area, and 12 width and notch markers at jogs). The repair after routing wrote its
+  database after extraction, which drops the router's patches. It writes it before extraction since 0748f77; on
+  rel-4 the routing check then finds none, but DRC has not been run on such a database.
 - The routing check's `top_layer` item counts the chip's ports on the bond pads; it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in.
-- The command's `record` check wants the committed figures of a run made with `--record` (`runs/signoff.csv`);
-  rel-3 runs with it, and its figures land once it ends.
+- `runs/signoff.csv` holds the figures that rel-3 wrote with `--record`, so the command's `record` check compares
+  later full runs with them.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded (R26); the host retries by time-out.
 
@@ -66,8 +64,8 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 43414a7, rel-3 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL; on the final netlist of rel-1 | met | 43414a7, rel-3; 533f542, rel-1f |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL; on the final netlist of rel-1 | met | 43414a7, rel-3; 533f542, rel-1f |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 43414a7, rel-3 |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 43414a7, rel-3 |
 | Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 43414a7, rel-3 |
 | Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 43414a7, rel-3 |
 | Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 43414a7, rel-3; e9c3fcb, rel-1 |
@@ -81,19 +79,19 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Slew and capacitance | Liberty limits | 48 pins over slew at slow (worst 3.73 ns); 16 over capacitance | open | 43414a7, rel-3 |
 | Clock slew | 150 ps | met | met | 43414a7, rel-3 |
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds 9,794 minimum-area and 8 spacing markers in the database written after extraction | open | 43414a7, rel-3 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds 9,786 minimum-area and 8 spacing markers in the database written after extraction; none on rel-4 | open | 43414a7, rel-3; 0748f77, rel-4 |
 | Antenna | clean | no net over the rule | met | 43414a7, rel-3 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; 0.48% VDD, 0.59% VSS on rel-1f; own check 0.475% and 0.521% at 65.45 mW, sustained workload 17.45 mW | met | 43414a7, rel-3; 533f542, rel-1f; e9c3fcb, rel-1 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.507% VDD and 0.481% VSS at 65.77 mW (BIST, the peak), 0.193% and 0.307% at 17.31 mW (sustained workload) | met | 43414a7, rel-3 |
 | Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
-| Spares | about 1.5%, a group within 250 um of any logic | 1.87%, farthest logic cell 235 um | met | e9c3fcb, rel-1 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; shift passed on rel-1's netlist | met | 43414a7, rel-3 (chains); e9c3fcb, rel-1 (shift) |
-| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | e9c3fcb, rel-1 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | e9c3fcb, rel-1 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | e9c3fcb, rel-1 |
+| Spares | about 1.5%, a group within 250 um of any logic | 1.81% (675 cells in 45 groups), farthest logic cell 234 um | met | 43414a7, rel-3 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 43414a7, rel-3 |
+| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 43414a7, rel-3 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 43414a7, rel-3 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 43414a7, rel-3 |
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 43414a7, rel-3 |
-| DRC | clean, no waiver | rel-1f: every deck clean but the back-end one (Pad.fR, TV2.a, TV2.b, TM1.b, 747 markers), whose causes are fixed; rel-3 not finished | open | 533f542, rel-1f |
+| DRC | clean, no waiver | 32,966 markers, all Metal2 to Metal4 minimum area (the router's dropped patches) or width and notch at jogs; the back-end markers of rel-1f (Pad.fR, TopVia2, TopMetal1) are gone | open | 43414a7, rel-3 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 43414a7, rel-3 |
-| `signoff run` in full | SIGNOFF PASS | not signed off: electrical, slack, clocks, routing and DRC open, one routing item on a tool row | open | 533f542, rel-1f; 43414a7, rel-3 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: routing fails, DRC, slack, clocks and electrical open, one routing item on a tool row; the antenna failure was only its stale pending row | open | 533f542, rel-1f; 43414a7, rel-3 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 19 s, exit 0 | met | bacd25b, ci-7 |
 
 ## Using the repository
