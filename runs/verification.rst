@@ -144,3 +144,10 @@ ci-7
 ``.ci/run`` in a fresh clone of bacd25b with HOME set to an empty folder, at low priority beside a sign-off run:
 exit 0 after 619 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
 placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+ci-8
+----
+
+``.ci/run`` in a fresh clone of afe2500 with HOME set to an empty folder: exit 0 after 477 s. Design, bench (17 of 17
+items), coverage and mutants pass, the flow ran through detailed placement, the floorplan and scan check passed
+every item and ``signoff run --early`` passed.

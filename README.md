@@ -92,7 +92,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | DRC | clean, no waiver | 32,966 markers, all Metal2 to Metal4 minimum area (the router's dropped patches) or width and notch at jogs; the back-end markers of rel-1f (Pad.fR, TopVia2, TopMetal1) are gone | open | 43414a7, rel-3 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 43414a7, rel-3 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: routing fails, DRC, slack, clocks and electrical open, one routing item on a tool row; the antenna failure was only its stale pending row | open | 533f542, rel-1f; 43414a7, rel-3 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 19 s, exit 0 | met | bacd25b, ci-7 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 57 s, exit 0 | met | afe2500, ci-8 |
 
 ## Using the repository
 
