@@ -2,6 +2,7 @@
 
 # Read the common setup with its Liberty files bound to the slow corner, then the fast views
 define_corners slow fast
+set ::wire_corners {slow 1.0 fast 0.786}
 set stage_db $::env(FLOW_IN)
 unset ::env(FLOW_IN)
 rename read_liberty read_liberty_any

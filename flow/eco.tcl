@@ -11,15 +11,18 @@ set_false_path -to [get_clocks {clk_us_tx clk_ds_tx}]
 set_wire_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Extract the routed wires with the platform's rules, and time both corners on them
-# The rules are nominal, so the slow corner reads 12% less capacitance and the fast one 12% more than sign-off.
+# Extract the routed wires with the kit's rules, and time each corner on them at sign-off's capacitance scale
+# The rules are nominal. Sign-off reads them at 1.12 times the capacitance at the slow corner and 0.88 at the fast
+# one, so each corner gets a copy with that unit.
 proc extract_routed {name} {
     global out_dir
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $out_dir/$name.spef
-    read_spef -corner slow $out_dir/$name.spef
-    read_spef -corner fast $out_dir/$name.spef
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $out_dir/$name.spef > $out_dir/$name.$corner.spef
+        read_spef -corner $corner $out_dir/$name.$corner.spef
+    }
 }
 
 # Keep the routed database as it is, in case nothing needs repair
@@ -76,8 +79,8 @@ if {$open > 0} {
 
     # Give repair placement estimates for the nets that it changes, and the extracted wires for the rest
     estimate_parasitics -placement
-    read_spef -corner slow $out_dir/routed.spef
-    read_spef -corner fast $out_dir/routed.spef
+    read_spef -corner slow $out_dir/routed.slow.spef
+    read_spef -corner fast $out_dir/routed.fast.spef
 
     # Legalize once with every cell locked, which readies the detailed placer that insert_buffer calls
     set held {}
@@ -176,11 +179,12 @@ if {$open > 0} {
     }
     puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
     # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
-    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns.
+    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-4
+    # a repair at 0.1 ns left two paths 0.03 ns short.
     # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
     repair_design -slew_margin 40 -cap_margin 30
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 0.15 -max_buffer_percent 2
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

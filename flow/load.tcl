@@ -34,19 +34,30 @@ if {[info exists ::env(FLOW_IN)]} {
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
-# Estimate wires from the kit's extraction correlation
+# Estimate wires from a fit to the sign-off extraction of the routed design
+# The kit's correlation gave Metal5 0.086 fF/um, but extraction read 0.21 on the crowded Metal5 over the macros, so
+# long crossings were repaired against a third of their capacitance. The values below fit the slow corner's
+# extraction of rel-3 (11,028 signal and 1,647 clock nets over 50 um). Where the fast corner is loaded too, it gets
+# the same wires at sign-off's minimum capacitance, 0.88 against 1.12.
 proc set_wire_parasitics {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set scales {{} 1.0}
+    if {[info exists ::wire_corners]} {
+        set scales $::wire_corners
+    }
+    foreach {corner scale} $scales {
+        set where [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set_layer_rc {*}$where -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+        set_layer_rc {*}$where -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {1.710E-04 * $scale}]
+        set_layer_rc {*}$where -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {2.041E-04 * $scale}]
+        set_layer_rc {*}$where -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.893E-04 * $scale}]
+        set_layer_rc {*}$where -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {2.108E-04 * $scale}]
+        set_layer_rc {*}$where -via Via1 -resistance 2.0E-3
+        set_layer_rc {*}$where -via Via2 -resistance 2.0E-3
+        set_layer_rc {*}$where -via Via3 -resistance 2.0E-3
+        set_layer_rc {*}$where -via Via4 -resistance 2.0E-3
+        set_wire_rc {*}$where -signal -resistance 2.07259E-03 -capacitance [expr {1.976E-04 * $scale}]
+        set_wire_rc {*}$where -clock -resistance 2.48603E-03 -capacitance [expr {2.002E-04 * $scale}]
+    }
 }
 
 # Read the functional constraints for optimization
