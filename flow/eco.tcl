@@ -182,7 +182,20 @@ if {$open > 0} {
     # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-4
     # a repair at 0.1 ns left two paths 0.03 ns short.
     # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
+    # Free the shift-mode hold buffers for the electrical repair alone
+    # On rel-5 it stopped on an input pad's net (RSZ-3006), since a buffer in front of loads cannot take a
+    # dont_touch load. Timing repair below sees func mode only, so the buffers are held again before it.
+    set shift_hold_buffers {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [string match hold* [$inst getName]]} {
+            $inst setDoNotTouch 0
+            lappend shift_hold_buffers $inst
+        }
+    }
     repair_design -slew_margin 40 -cap_margin 30
+    foreach inst $shift_hold_buffers {
+        $inst setDoNotTouch 1
+    }
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
     repair_timing -hold -hold_margin 0.15 -max_buffer_percent 2
     set locked {}
