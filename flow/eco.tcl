@@ -179,8 +179,8 @@ if {$open > 0} {
     }
     puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
     # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
-    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-4
-    # a repair at 0.1 ns left two paths 0.03 ns short.
+    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-5
+    # a hold margin of 0.15 ns found 1,482 endpoints and ran out of buffers (RSZ-0060) at 2% of the instances.
     # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
     # Free the shift-mode hold buffers for the electrical repair alone
     # On rel-5 it stopped on an input pad's net (RSZ-3006), since a buffer in front of loads cannot take a
@@ -197,7 +197,7 @@ if {$open > 0} {
         $inst setDoNotTouch 1
     }
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.15 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
