@@ -251,6 +251,30 @@ routed database in a checkout of its own, then ``signoff run --only routing,ante
 So the minimum-area and spacing markers of rel-3 came from the dropped patches. The repair's own timing is that
 of eco-d, since the stage is otherwise unchanged. DRC and the other groups were not run on rel-4.
 
+rel-4s
+------
+
+The full sign-off of rel-4's database, ``make signoff SIGNOFF_FLAGS=--record THREADS=10`` in a checkout of 41c7108
+(whose design files equal 0748f77's), with every stage found up to date by content::
+
+    PASS  design, size, structure, equiv, antenna, bench (17 of 17), placement, crossings (14 of 14), grid,
+          parasitics, corners, coverage, constrained, exceptions, sdc, gatesim (24 of 24), power, mutants, ir,
+          rtl, lvs (26 of 26), goals
+    FAIL  routing      pending/rules/...: nothing fails under the pending row ...: remove the row   (four rows)
+                       top_layer: 51 nets above Metal5: bist_mode on TopMetal2 at 2300.000 141.500 um, ...
+    FAIL  drc          3 of 4 items passed, 4935 s
+                       pending/*: nothing fails under the pending row hornpipe:drc: remove the row
+    OPEN  slack, clocks, electrical   as on rel-3, to the picosecond
+    SIGNOFF FAIL hornpipe (not signed off): 23 passed; failed: routing, drc; open: slack, clocks, electrical
+
+DRC is clean on every deck, with pads, seal ring and fill, and LVS and antennas pass, so the routing and DRC rows
+of rel-3 are gone. Timing and the electrical figures are rel-3's, since the repair's netlist is unchanged. The
+routing check's ``top_layer`` item still counts the 51 pad ports on TopMetal2 (signoff 1.6d, whose help says that
+ports count). The own checks (``make own-checks``) all pass on this database with rel-3's figures: decap 7.18%
+(lowest bin 5.74%), spares 1.81% (farthest logic cell 234 um), BIST done and pass after 71,692 cycles, IR drop
+0.507% and 0.481% for BIST against 0.193% and 0.307% for the sustained workload. ``make views`` also ran on this
+database and wrote every view.
+
 The own checks (``make own-checks``) on rel-3 all pass: X check on the synthesized and final netlists, scan shift
 through all 16 chains, the full BIST on the final netlist (done and pass after 71,692 cycles) with pass-through and
 local read latencies of 3.5 and 5.5 cycles, die size (53.30% starting utilization), decap (7.18%, lowest bin

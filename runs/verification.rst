@@ -151,3 +151,10 @@ ci-8
 ``.ci/run`` in a fresh clone of afe2500 with HOME set to an empty folder: exit 0 after 477 s. Design, bench (17 of 17
 items), coverage and mutants pass, the flow ran through detailed placement, the floorplan and scan check passed
 every item and ``signoff run --early`` passed.
+
+ci-9
+----
+
+``.ci/run`` in a fresh clone of 60579ce with HOME set to an empty folder: exit 0 after 557 s. The flow ran through
+detailed placement with the wire capacitance fitted to sign-off's extraction, and ``signoff run --early`` passed
+on its database.

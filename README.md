@@ -16,9 +16,9 @@ purple, pads grey, fill and decap grey.*
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners: on
-rel-1f (533f542) and on the release run rel-3 (43414a7), which carries the fixes that rel-1f called for. A later
-partial run, rel-4 (0748f77), shows that the routing check's minimum-area markers of rel-3 are gone with the repair
-stage's fix. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change
+rel-1f (533f542), on the release run rel-3 (43414a7), which carries the fixes that rel-1f called for, and on
+rel-4s, the full sign-off of rel-4's database (the repair stage of 0748f77 on rel-3's routed design, signed off at
+41c7108). On rel-4s DRC is clean with pads, seal ring and fill, and LVS and antennas pass. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change
 after that needs a reason from a report, a review or a failing test, and the one made since (an assertion, with no
 change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 
@@ -44,10 +44,6 @@ Open, with the cause of each (details in `runs/release.rst` and `runs/backend-tr
 - Slew on the same enables (3.73 ns against 2.51) and capacitance on 16 pins (386 fF against 300 at worst).
 - Hold -0.010 ns on one path at the fast corner; port skew in shift 1.276 ns against 1.2 on two registers behind
   a clock buffer of the repair.
-- Routing rules and DRC on rel-3: 8,627 Metal2, 963 Metal3 and 196 Metal4 minimum-area markers in the routing
-  check, 32,966 in DRC (minimum area, and 12 width and notch markers at jogs). The repair after routing wrote its
-  database after extraction, which drops the router's patches. It writes it before extraction since 0748f77; on
-  rel-4 the routing check then finds none, but DRC has not been run on such a database.
 - The routing check's `top_layer` item counts the chip's ports on the bond pads; it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in.
 - `runs/signoff.csv` holds the figures that rel-3 wrote with `--record`, so the command's `record` check compares
@@ -79,8 +75,8 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | Slew and capacitance | Liberty limits | 48 pins over slew at slow (worst 3.73 ns); 16 over capacitance | open | 43414a7, rel-3 |
 | Clock slew | 150 ps | met | met | 43414a7, rel-3 |
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds 9,786 minimum-area and 8 spacing markers in the database written after extraction; none on rel-4 | open | 43414a7, rel-3; 0748f77, rel-4 |
-| Antenna | clean | no net over the rule | met | 43414a7, rel-3 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | 41c7108, rel-4s |
+| Antenna | clean | no net over the rule | met | 41c7108, rel-4s |
 | Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.507% VDD and 0.481% VSS at 65.77 mW (BIST, the peak), 0.193% and 0.307% at 17.31 mW (sustained workload) | met | 43414a7, rel-3 |
 | Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
 | Spares | about 1.5%, a group within 250 um of any logic | 1.81% (675 cells in 45 groups), farthest logic cell 234 um | met | 43414a7, rel-3 |
@@ -89,9 +85,9 @@ limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's databas
 | TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 43414a7, rel-3 |
 | Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 43414a7, rel-3 |
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 43414a7, rel-3 |
-| DRC | clean, no waiver | 32,966 markers, all Metal2 to Metal4 minimum area (the router's dropped patches) or width and notch at jogs; the back-end markers of rel-1f (Pad.fR, TopVia2, TopMetal1) are gone | open | 43414a7, rel-3 |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 43414a7, rel-3 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: routing fails, DRC, slack, clocks and electrical open, one routing item on a tool row; the antenna failure was only its stale pending row | open | 533f542, rel-1f; 43414a7, rel-3 |
+| DRC | clean, no waiver | clean on every deck (rel-3's 32,966 minimum-area, width and notch markers came from the router's dropped patches) | met | 41c7108, rel-4s |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 41c7108, rel-4s |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open, one routing item on a tool row; routing and DRC failed only on their stale pending rows, now removed | open | 41c7108, rel-4s |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 57 s, exit 0 | met | afe2500, ci-8 |
 
 ## Using the repository
