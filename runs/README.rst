@@ -48,6 +48,8 @@ rel-4           0748f77   routing check      -0.907 (own RC)  -2.46     -0.029  
 ci-8            afe2500   placement (CI)     --               --        --      --       not run  --     --
 rel-4s          41c7108   full sign-off      -1.443           -8.33     -0.010  0        0        37,289 665,976
 ci-9            60579ce   placement (CI)     --               --        --      --       not run  --     --
+rel-5           60579ce   full sign-off      +0.101           0         +0.025  0        0        37,635 669,127
+gate-1          18b9fe5   repair and route   see record       --        --      0        0 router --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
@@ -57,6 +59,6 @@ be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which change
 
 Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verification.rst`` (bench-rtl, mutants-1,
 mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7, ci-8, ci-9); ``backend-trial.rst``
-(be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d); ``release.rst``
-(rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s). ``signoff.csv`` holds the figures that the command
-wrote for rel-3 with ``--record``, which its record check compares later runs against.
+(be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1); ``release.rst``
+(rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5). ``signoff.csv`` holds the figures that the command
+wrote for rel-5 with ``--record``, which its record check compares later runs against.

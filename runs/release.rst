@@ -280,3 +280,115 @@ through all 16 chains, the full BIST on the final netlist (done and pass after 7
 local read latencies of 3.5 and 5.5 cycles, die size (53.30% starting utilization), decap (7.18%, lowest bin
 5.74%), spares (1.81%, farthest logic cell 234 um), signal layers, TopMetal2 spacing and IR drop (BIST is the peak
 at 65.77 mW with 0.507% on VDD and 0.481% on VSS; the sustained workload draws 17.31 mW with 0.193% and 0.307%).
+
+rel-5
+-----
+
+The flow of 60579ce by ``make gds`` in a checkout of its own, 6 threads for the back end, from the floorplan on
+(synthesis unchanged in content), then ``make signoff SIGNOFF_FLAGS=--record THREADS=12``. It takes the wire
+capacitance fitted to sign-off's extraction (35e3f79) and the repair after routing at sign-off's capacitance scale.
+
+The cause of rel-3's misses was found on its routed database. The enable of ``u_us_rx.gen_byte[51]``'s clock gate
+runs from a ``nor2_1`` at (1720, 987) um to the gate at (1762, 786) um, with vault 1's write data queue
+``u_wdq1`` (y 801 to 938 um) between them. Metal1 to Metal4 are blocked over the macro and Metal5 runs
+horizontally, so no wire can cross a macro row north to south. The global router took the net round the macro's
+east end at x = 2131 um, and the detailed router followed: 260 um of Metal4 and 770 um of Metal5 for a placement
+distance of 243 um. Sign-off extracted 247 fF (times 1.12), most of it coupling on the crowded Metal5. The flow
+estimated Metal5 at 0.086 fF/um, so the repair at global route saw about 110 fF, a slew well inside the limit.
+
+A least-squares fit of sign-off's slow-corner extraction of rel-3 against each net's routed length per layer
+(11,028 signal nets over 50 um, ``*C_UNIT 1.12``) gave these values, which ``flow/load.tcl`` now uses:
+
+=========== =================== ==============
+Layer       Flow before (fF/um) Fit (fF/um)
+=========== =================== ==============
+Metal2      0.169               0.171
+Metal3      0.183               0.204
+Metal4      0.166               0.189
+Metal5      0.086               0.211
+signal RC   0.173               0.198
+clock RC    0.145               0.200
+=========== =================== ==============
+
+The fast corner gets the same values times 0.88/1.12 in the back-end sessions. The repair after routing reads its
+own extraction with ``*C_UNIT`` 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. It still
+takes the database's via resistance of 2 ohms a cut, where sign-off sets the technology LEF's 20 ohms; this was
+left as it is for this run.
+
+The repair after routing stopped twice on the way. At 96164c4's parent it stopped in repair_design on an input
+pad's net (RSZ-3006), because a buffer in front of loads cannot take a dont_touch load (the shift-mode hold
+buffers); 96164c4 frees them for that step. At 96164c4, a hold margin of 0.15 ns found 1,482 endpoints and ran out
+of buffers at 2% of the instances (RSZ-0060); 60579ce repairs at 0.1 ns with room for 5%. Flow::
+
+    Slack: groute slow setup worst -3.712 ns, total -250.612 ns, 370 endpoints    (rel-3: -2.585 ns)
+    Slack: repaired slow setup worst -0.008 ns ... fast hold worst -0.060 ns, 2    (global-route RC)
+    [INFO DRT-0199]   Number of violations = 0.
+    Slack: routed slow setup worst -0.036 ns, total -0.036 ns, 1 endpoints        (rel-3: -1.643 ns)
+    Slack: routed fast hold worst 0.035 ns, total 0.000 ns, 0 endpoints
+    ECO: 48 timing and electrical violations after routing                        (rel-3: 160)
+    [INFO RSZ-0046] Found 81 endpoints with hold violations.
+    Slack: repaired slow setup worst -0.144 ns, total -0.144 ns, 1 endpoints      (after the full re-route)
+    Slack: repaired fast hold worst 0.053 ns, total 0.000 ns, 0 endpoints
+    ECO: 16 timing and electrical violations after repair
+    Finish: logic      37635 cells,    669127 um2
+    check_decap: 21 x 21 bins of 100 um, logic 669127 um2, decap 48283 um2 (7.22%)
+
+Sign-off::
+
+    PASS  design, size, structure, antenna, placement, bench (17 of 17), equiv, crossings (14 of 14),
+          parasitics, corners, grid, coverage, constrained, exceptions, sdc, macros, gatesim (24 of 24), power,
+          mutants
+    FAIL  slack        pending/*: nothing fails under the pending row hornpipe:slack: remove the row
+    OPEN  electrical   capacitance/func/slow_1p08V_125C: 2 pins over; worst _35587_/Y 335.7 fF (at most 300),
+                       _35584_/Y 305.3 fF (at most 300)                      (the same in shift and bist)
+    OPEN  clocks       port_skew/shift/slow_1p08V_125C/clk_core: 1.5161 ns (at most 1.2),
+                       u_core.bist_bank0_dout[35]$_DFF_P_/CLK at 4.328, mean 2.812; 4 of 5211 port registers over
+    OPEN  routing      top_layer as before (tool row)
+
+Setup and hold are met in every mode at every corner, and no pin breaks the slew limit. Two ``nor2_2`` cells that
+drive clock-gate enables of the upstream receiver's byte buffer across the same macro row are 2% and 12% over
+their capacitance limit; the repair sized them up but did not buffer them. The port skew in shift comes from vault
+0's bank capture clock: the clock gate sits in the middle band at (883, 1837) um, just south of the write data
+queue row, while its registers sit in the vault channel north of it at y = 2000 um. The leaf net crosses the macro
+row by a detour, and the repair after routing put a buffer beside the registers' slow clock pins, 1.5 ns after the
+mean arrival.
+
+DRC ran for 6,020 s and found nothing; it failed only on its stale pending row, as did slack, and both rows are
+gone. LVS passes 26 of 26 items, and antennas, IR drop, power, mutants and the RTL checks pass::
+
+    FAIL  drc          3 of 4 items passed, 6020 s
+            fail pending/*: nothing fails under the pending row hornpipe:drc: remove the row
+    PASS  lvs          26 of 26 items passed, 2097 s
+    SIGNOFF FAIL hornpipe (not signed off): 23 passed; failed: drc, slack; open: routing, clocks, electrical
+    figures: ... setup_slack_ns=0.101335 hold_slack_ns=0.025427 cell_area_um2=6.784e+05 power_mw=97.974 ...
+
+The own checks (``make own-checks``) pass but one. Scan shift passes through all 16 chains, the X check on both
+netlists, the full BIST on the final netlist (done and pass after 71,692 cycles, latencies 3.5 and 5.5 cycles),
+die size (53.30%), decap (7.22%, lowest bin 5.98%), signal layers, TopMetal2 spacing and IR drop (BIST 0.557% on
+VDD and 0.605% on VSS; sustained workload 0.213% and 0.254%). The spare check fails::
+
+    check_spares: wire20236 at (1159, 520) um is 284 um from the nearest group
+    check_spares: FAIL  every logic cell within 250 um of a group (farthest 284 um, 1 beyond)
+
+``wire20236`` is a repair buffer in the 40 um channel between vault 1's two banks. The route stage adds spare
+groups for cells that its repair placed out of reach, but the repair after routing adds none, so a buffer that it
+places far from the logic stays uncovered. ``runs/signoff.csv`` is the file that this run wrote with ``--record``.
+
+Against rel-3 and rel-4s, setup goes from -1.443 ns on 18 endpoints to +0.101 ns, hold from -0.010 ns to
++0.025 ns, slew from 48 pins over to none and capacitance from 16 pins over to 2, while port skew in shift goes
+from 1.276 ns to 1.516 ns.
+
+================================ =================== ==================
+Figure                           rel-3 / rel-4s      rel-5
+================================ =================== ==================
+Setup, slow, all modes           -1.443 ns, 18 ends  +0.101 ns
+Hold, fast                       -0.010 ns, 1 end    +0.025 ns
+Slew over the limit              48 pins             0
+Capacitance over the limit       16 pins (386 fF)    2 pins (336 fF)
+Port skew in shift               1.276 ns            1.516 ns
+DRC                              32,966 / clean      clean
+Logic cells, area                37,289, 665,976 um2 37,635, 669,127 um2
+Spares, farthest logic cell      234 um              284 um (1 cell)
+IR drop, BIST, VDD / VSS         0.507% / 0.481%     0.557% / 0.605%
+================================ =================== ==================
+

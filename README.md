@@ -8,45 +8,46 @@ macros inside a ring of 63 pads.
 
 ![Routed design](runs/final.png)
 
-*Routed design, run rel-3 (commit 43414a7), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
+*Routed design, run rel-5 (commit 60579ce), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
 vault 0 dark blue, vault 1 light blue, upstream receiver green, downstream receiver and FIFO logic amber, merge
 purple, pads grey, fill and decap grey.*
 
 ## Status
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
-`make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners: on
-rel-1f (533f542), on the release run rel-3 (43414a7), which carries the fixes that rel-1f called for, and on
-rel-4s, the full sign-off of rel-4's database (the repair stage of 0748f77 on rel-3's routed design, signed off at
-41c7108). On rel-4s DRC is clean with pads, seal ring and fill, and LVS and antennas pass. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at ca7d0b8: an RTL change
-after that needs a reason from a report, a review or a failing test, and the one made since (an assertion, with no
-change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
+`make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
+latest full run is the release run rel-5 (60579ce), whose flow takes wire capacitance fitted to sign-off's
+extraction. On rel-5 setup and hold are met in every mode at both corners, DRC is clean with pads, seal ring and
+fill, and LVS and antennas pass. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at
+ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the one made since
+(an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
 - The specification, the protocol models (both pass), the RTL of every unit at full size, and the testbench's
   twelve runs, with coverage (99.3% of lines, 98.2% of branches) and mutants (26 of 30, 19 of 20 in control logic).
-- On rel-3: equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid,
-  static IR drop at the BIST peak, LVS, mutants, the density deck, parasitics, corners, SDC checks, exceptions,
-  crossings, antennas (no net over the rule), clock slew, every port budget (the scan input paths into the chain
-  heads and the transmit outputs, which missed on rel-1, pass), and port skew in func and bist.
-- On rel-3, the project's own checks: scan shift through all 16 chains, the four-state reset check, the full BIST
-  and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing, and IR drop
-  of both workloads.
-- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-1 database.
+- On rel-5: setup (+0.101 ns) and hold (+0.025 ns) in func, shift and bist at the slow and fast corners,
+  equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
+  drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions, crossings, clock
+  slew, every port budget, port skew in func and bist, and slew on every pin.
+- On rel-5, the project's own checks but one: scan shift through all 16 chains, the four-state reset check, the
+  full BIST and both latencies on the final netlist, die size, decap, signal layers, TopMetal2 spacing, and IR
+  drop of both workloads.
+- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-4 database.
 
 Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
 
-- Setup at the slow corner, -1.44 ns on 18 endpoints: the upstream receiver's byte-buffer head pointer, the
-  enables of its clock gates and three BIST compare registers. The enable nets' extracted capacitance is about six
-  times what their routed length suggests, so the repair after routing does not act on them; the cause is not yet
-  found (eco-d).
-- Slew on the same enables (3.73 ns against 2.51) and capacitance on 16 pins (386 fF against 300 at worst).
-- Hold -0.010 ns on one path at the fast corner; port skew in shift 1.276 ns against 1.2 on two registers behind
-  a clock buffer of the repair.
-- The routing check's `top_layer` item counts the chip's ports on the bond pads; it is listed as a fault of the
-  command, with `scripts/check_signal_layers.tcl` standing in.
-- `runs/signoff.csv` holds the figures that rel-3 wrote with `--record`, so the command's `record` check compares
+- Port skew in shift, 1.516 ns against 1.2 on 4 registers of vault 0's bank capture: their clock gate was placed
+  across the write data queue row from them, so the gated branch detours round the macro. 18b9fe5 moves every
+  clock gate beside its registers before the tree; the trial gate-1 shows 0.98 ns after routing on the same
+  measure that gives 1.32 ns on rel-5's routed database, but no full run has it yet.
+- Capacitance on two clock-gate enable drivers of the upstream receiver, 336 fF and 305 fF against 300. Their nets
+  run round the same macro row, and the repair after routing sized the drivers without buffering the nets.
+- The spare check: one repair buffer from the repair after routing lies 284 um from the nearest spare group,
+  against 250; that stage adds no spare groups.
+- The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
+  design); it is listed as a fault of the command, with `scripts/check_signal_layers.tcl` standing in.
+- `runs/signoff.csv` holds the figures that rel-5 wrote with `--record`, so the command's `record` check compares
   later full runs with them.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded (R26); the host retries by time-out.
@@ -54,41 +55,41 @@ Open, with the cause of each (details in `runs/release.rst` and `runs/backend-tr
 ## Targets and results
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
-limits in `signoff/hornpipe.limits.toml` and the plan. rel-1f is rel-1's database (e9c3fcb) streamed again at
-533f542; rel-3 is the release run of 43414a7 (`runs/release.rst`).
+limits in `signoff/hornpipe.limits.toml` and the plan. rel-5 is the release run of 60579ce (`runs/release.rst`);
+rel-1 and rel-1f are earlier runs named where a figure was not measured again.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 43414a7, rel-3 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 43414a7, rel-3 |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 43414a7, rel-3 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 43414a7, rel-3 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 43414a7, rel-3 |
-| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 43414a7, rel-3; e9c3fcb, rel-1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | 43414a7, rel-3; 533f542, rel-1f |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 60579ce, rel-5 |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 60579ce, rel-5 |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 60579ce, rel-5 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 60579ce, rel-5 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 60579ce, rel-5 |
+| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 60579ce, rel-5; e9c3fcb, rel-1 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | 60579ce, rel-5; 533f542, rel-1f |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
-| Placed cells | about 30,000 | 30,252 at placement, 37,289 logic cells after the tree, repair and spares | met | 43414a7, rel-3 |
-| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 43414a7, rel-3 |
-| Setup, all modes, slow corner, extracted | no miss | -1.443 ns, 18 endpoints (byte-buffer head pointer and clock-gate enables, BIST compare); ports pass | open | 43414a7, rel-3 |
-| Hold, all modes, slow and fast corners | no miss | -0.010 ns on one path at the fast corner | open | 43414a7, rel-3 |
-| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in func and bist; 1.276 ns in shift on 2 registers | open | 43414a7, rel-3 |
-| Slew and capacitance | Liberty limits | 48 pins over slew at slow (worst 3.73 ns); 16 over capacitance | open | 43414a7, rel-3 |
-| Clock slew | 150 ps | met | met | 43414a7, rel-3 |
-| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 43414a7, rel-3 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | 41c7108, rel-4s |
-| Antenna | clean | no net over the rule | met | 41c7108, rel-4s |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.507% VDD and 0.481% VSS at 65.77 mW (BIST, the peak), 0.193% and 0.307% at 17.31 mW (sustained workload) | met | 43414a7, rel-3 |
-| Decap | 5% in every 100 um bin with logic | 7.18% overall, lowest bin 5.74% | met | 43414a7, rel-3 |
-| Spares | about 1.5%, a group within 250 um of any logic | 1.81% (675 cells in 45 groups), farthest logic cell 234 um | met | 43414a7, rel-3 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 43414a7, rel-3 |
-| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 43414a7, rel-3 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 43414a7, rel-3 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 43414a7, rel-3 |
-| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 43414a7, rel-3 |
-| DRC | clean, no waiver | clean on every deck (rel-3's 32,966 minimum-area, width and notch markers came from the router's dropped patches) | met | 41c7108, rel-4s |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 41c7108, rel-4s |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open, one routing item on a tool row; routing and DRC failed only on their stale pending rows, now removed | open | 41c7108, rel-4s |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 57 s, exit 0 | met | afe2500, ci-8 |
+| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count), 37,635 logic cells after the tree, repair and spares | met | 60579ce, rel-5 |
+| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 60579ce, rel-5 |
+| Setup, all modes, slow corner, extracted | no miss | +0.101 ns | met | 60579ce, rel-5 |
+| Hold, all modes, slow and fast corners | no miss | +0.025 ns | met | 60579ce, rel-5 |
+| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in func and bist; 1.516 ns in shift on 4 registers | open | 60579ce, rel-5 |
+| Slew and capacitance | Liberty limits | slew met on every pin; 2 pins over capacitance (336 and 305 fF against 300) | open | 60579ce, rel-5 |
+| Clock slew | 150 ps | met | met | 60579ce, rel-5 |
+| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 60579ce, rel-5 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | 60579ce, rel-5 |
+| Antenna | clean | no net over the rule | met | 60579ce, rel-5 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.557% VDD and 0.605% VSS (BIST, the peak), 0.213% and 0.254% (sustained workload) | met | 60579ce, rel-5 |
+| Decap | 5% in every 100 um bin with logic | 7.22% overall, lowest bin 5.98% | met | 60579ce, rel-5 |
+| Spares | about 1.5%, a group within 250 um of any logic | 1.75% (660 cells in 44 groups); one repair buffer 284 um from a group | open | 60579ce, rel-5 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 60579ce, rel-5 |
+| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 60579ce, rel-5 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 60579ce, rel-5 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 60579ce, rel-5 |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 60579ce, rel-5 |
+| DRC | clean, no waiver | clean on every deck | met | 60579ce, rel-5 |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 60579ce, rel-5 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: clocks and electrical open, one routing item on a tool row; DRC and slack failed only on their stale pending rows, now removed | open | 60579ce, rel-5 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 17 s, exit 0 | met | 60579ce, ci-9 |
 
 ## Using the repository
 
