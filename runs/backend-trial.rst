@@ -260,4 +260,38 @@ on Metal4, 36 on Metal3, 8 on Metal2), while its extracted wire capacitance is 2
 coupled to many neighbours), about six times what that length should carry, and repair, which estimates the wire
 from the pins' places, sees no need to act. Whether the walk missed segments or the extraction adds capacitance
 was not settled; the wire's Metal5 run crosses a macro, and the extraction's handling of the macro's obstructions is
-the first thing to check.
+the first thing to check. rel-5's record settles it: the walk missed segments. The enable of ``gen_byte[51]`` on rel-3 has 260 um of
+Metal4 and 770 um of Metal5, round the east end of vault 1's write data queue row, which no wire can cross north to
+south, and the flow estimated Metal5 at 0.086 fF/um against about 0.21 extracted.
+
+gate-1
+------
+
+The clock tree stage of 18b9fe5, which moves each clock gate beside its registers before the tree is built, run
+with the route stage and the repair after routing on rel-5's placement (the placement stages equal rel-5's in
+content), 6 threads. The tree stage moved 174 of the 183 gates. The figure judged is port skew in shift: the latest
+clock arrival at a register clock pin in shift at the slow corner, minus the mean over all 5,227 of them, from an
+own extraction at sign-off's slow scale and cut resistances. That measure reads 1.595 ns on rel-5's final database,
+where sign-off reads 1.516 ns, so it runs a little above sign-off's::
+
+    Clock tree: 174 clock gates moved beside their registers
+    Slack: repaired slow setup worst -0.121 ns, total -0.142 ns, 7 endpoints      (global-route RC; rel-5 -0.008)
+    Slack: routed slow setup worst 0.042 ns, total 0.000 ns, 0 endpoints          (rel-5 -0.036)
+    Slack: routed fast hold worst 0.023 ns, total 0.000 ns, 0 endpoints           (rel-5 0.035)
+    Slack: repaired slow setup worst -1.094 ns, total -1.094 ns, 1 endpoints      (after the full re-route)
+            u_core.u_us_rx.gen_byte[28].u_gate.u_cell/GATE   -1.09 (VIOLATED)
+
+=========================== ================ ==================
+Port skew in shift (own)    rel-5            gate-1
+=========================== ================ ==================
+After the tree (placement)  1.156 ns         0.970 ns
+Routed, before the repair   1.317 ns         0.983 ns
+After the repair            1.595 ns         1.107 ns
+=========================== ================ ==================
+
+Moving the gates takes about 0.49 ns off the port skew in shift, enough for sign-off's 1.2 ns by this measure,
+but one clock-gate enable of the upstream receiver's byte buffer then misses setup by 1.09 ns after the repair's
+re-route, since its gate now sits across the write data queue row from its enable logic. No sign-off was run on
+gate-1. The change was taken back out of ``flow/cts.tcl``, so that ``make`` rebuilds rel-5; it needs the enables
+of the byte buffer kept on their gates' side of the macro row, or buffered across it, before it can return.
+

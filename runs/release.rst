@@ -347,7 +347,7 @@ Sign-off::
 
 Setup and hold are met in every mode at every corner, and no pin breaks the slew limit. Two ``nor2_2`` cells that
 drive clock-gate enables of the upstream receiver's byte buffer across the same macro row are 2% and 12% over
-their capacitance limit; the repair sized them up but did not buffer them. The port skew in shift comes from vault
+their capacitance limit; each drives its net alone, with no buffer across the macro row. The port skew in shift comes from vault
 0's bank capture clock: the clock gate sits in the middle band at (883, 1837) um, just south of the write data
 queue row, while its registers sit in the vault channel north of it at y = 2000 um. The leaf net crosses the macro
 row by a detour, and the repair after routing put a buffer beside the registers' slow clock pins, 1.5 ns after the

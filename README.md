@@ -38,11 +38,11 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
 
 - Port skew in shift, 1.516 ns against 1.2 on 4 registers of vault 0's bank capture: their clock gate was placed
-  across the write data queue row from them, so the gated branch detours round the macro. 18b9fe5 moves every
-  clock gate beside its registers before the tree; the trial gate-1 shows 0.98 ns after routing on the same
-  measure that gives 1.32 ns on rel-5's routed database, but no full run has it yet.
+  across the write data queue row from them, so the gated branch detours round the macro. Moving every clock gate
+  beside its registers (trial gate-1) cut an own measure of it from 1.595 to 1.107 ns, but left one byte-buffer
+  clock-gate enable 1.09 ns short of setup, so the change was taken back out until those enables are handled.
 - Capacitance on two clock-gate enable drivers of the upstream receiver, 336 fF and 305 fF against 300. Their nets
-  run round the same macro row, and the repair after routing sized the drivers without buffering the nets.
+  run round the same macro row, and no buffer was put on either net.
 - The spare check: one repair buffer from the repair after routing lies 284 um from the nearest spare group,
   against 250; that stage adds no spare groups.
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
