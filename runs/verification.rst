@@ -158,3 +158,10 @@ ci-9
 ``.ci/run`` in a fresh clone of 60579ce with HOME set to an empty folder: exit 0 after 557 s. The flow ran through
 detailed placement with the wire capacitance fitted to sign-off's extraction, and ``signoff run --early`` passed
 on its database.
+
+ci-10
+-----
+
+``.ci/run`` in a fresh clone of 122d391, the commit that records rel-5 and gate-1, with HOME set to an empty
+folder: exit 0 after 546 s. Its flow, constraints and RTL equal 60579ce's.
+

@@ -89,7 +89,7 @@ rel-1 and rel-1f are earlier runs named where a figure was not measured again.
 | DRC | clean, no waiver | clean on every deck | met | 60579ce, rel-5 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 60579ce, rel-5 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: clocks and electrical open, one routing item on a tool row; DRC and slack failed only on their stale pending rows, now removed | open | 60579ce, rel-5 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 17 s, exit 0 | met | 60579ce, ci-9 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 6 s, exit 0 | met | 122d391, ci-10 |
 
 ## Using the repository
 
