@@ -34,7 +34,7 @@ $(BACKEND_DIR)/hold.odb: $(BACKEND_DIR)/hold.inputs
 	@grep "^Slack:" $(BACKEND_DIR)/hold.log
 
 # Decap, global route, repair on its wires, antenna repair and detailed route
-$(BACKEND_DIR)/route.inputs: $(BACKEND_DIR)/hold.odb flow/route.tcl flow/corners.tcl $(FLOW_COMMON) \
+$(BACKEND_DIR)/route.inputs: $(BACKEND_DIR)/hold.odb flow/route.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) \
 		$(wildcard constraints/*.sdc)
 	$(record_inputs)
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
@@ -42,7 +42,7 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
 	@grep -E "^(Decap|Slack|Route):|GRT-0096|Total .*[0-9]+ / +[0-9]+ / +[0-9]+|DRT-0199" $(BACKEND_DIR)/route.log
 
 # Repair on extracted parasitics, and route the repaired nets again
-$(BACKEND_DIR)/eco.inputs: $(BACKEND_DIR)/route.odb flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) \
+$(BACKEND_DIR)/eco.inputs: $(BACKEND_DIR)/route.odb flow/eco.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) \
 		$(wildcard constraints/*.sdc)
 	$(record_inputs)
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
