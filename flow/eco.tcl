@@ -148,58 +148,6 @@ if {$open > 0} {
     }
     puts "ECO: $pad_drivers output pads given a large driver"
 
-    # Put a large buffer beside each small driver whose routed load is at least half its limit
-    # Repair sizes a net from its pins' places, so a net that runs round a macro row carries several times the
-    # load that repair sees. On rel-5 two byte-buffer clock-gate enables ended at 335 fF on nor2_2 cells against
-    # 300, and on gate-1 one ended at 294 fF on a nor2_1 with a 3.7 ns edge, after the re-route below had lengthened
-    # it from 190. Hold delay cells keep their own load, and clock nets have their own step below.
-    set long_nets [exec awk {
-        FNR == NR && /^ *cell *\(/ {gsub(/[()"]/, " "); cell = $2}
-        FNR == NR && /max_capacitance/ {gsub(/;/, ""); if (!(cell in limit)) limit[cell] = $3}
-        FNR == NR {next}
-        /^\*[0-9]+ / && NF == 2 {name[$1] = $2}
-        /^\*D_NET/ {load = $3 * 1.12}
-        /^\*I .* O / {
-            split($2, pin, ":")
-            for (i = 1; i < NF; i++) {
-                if ($i == "*D" && ($(i + 1) in limit) && load > 0.5 * limit[$(i + 1)]) {
-                    print name[pin[1]], pin[2], $(i + 1), load
-                }
-            }
-        }
-    } $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $out_dir/routed.spef]
-    set long_net_buffers {}
-    foreach line [split [string trim $long_nets] \n] {
-        lassign $line inst_name pin_name master load
-        if {[string match sg13g2_dlygate* $master]} {
-            continue
-        }
-        set inst_name [string map {\\ {}} $inst_name]
-        set inst [$block findInst $inst_name]
-        if {$inst == "NULL"} {
-            error "ECO: extracted driver $inst_name is not in the design"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        if {[$net getSigType] eq "CLOCK"} {
-            continue
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-        lassign [$inst getLocation] x y
-        set index [llength $long_net_buffers]
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name long_net_buffer_$index -net_name long_net_$index]]
-        $buffer setDoNotTouch 1
-        lappend long_net_buffers $buffer
-        puts [format "ECO: %s/%s (%s) drives %.0f fF, buffered" $inst_name $pin_name $master [expr {$load * 1000}]]
-    }
-    puts "ECO: [llength $long_net_buffers] long nets buffered"
-
     # Put a buffer beside each group of clock pins with a slow edge, eight pins at most
     # Leaf nets whose flops lie on both sides of a macro are routed around it, up to 1 mm for 300 um of placement.
     set clusters [dict create]
@@ -231,12 +179,9 @@ if {$open > 0} {
         }
     }
     puts "ECO: $sink_buffers buffers beside clock pins with slow edges"
-    # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
-    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-5
-    # a hold margin of 0.15 ns found 1,482 endpoints and ran out of buffers (RSZ-0060) at 2% of the instances.
-    # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
-    # Free the shift-mode hold buffers for the electrical repair alone
-    # On rel-5 it stopped on an input pad's net (RSZ-3006), since a buffer in front of loads cannot take a
+
+    # Free the shift-mode hold buffers for the long-net buffers and the electrical repair
+    # On rel-5 repair stopped on an input pad's net (RSZ-3006), since a buffer in front of loads cannot take a
     # dont_touch load. Timing repair below sees func mode only, so the buffers are held again before it.
     set shift_hold_buffers {}
     foreach inst [$block getInsts] {
@@ -245,6 +190,66 @@ if {$open > 0} {
             lappend shift_hold_buffers $inst
         }
     }
+
+    # Put a large buffer beside each small driver whose routed load is at least half its limit
+    # Repair sizes a net from its pins' places, so a net that runs round a macro row carries several times the
+    # load that repair sees. On rel-5 two byte-buffer clock-gate enables ended at 335 fF on nor2_2 cells against
+    # 300, and on gate-1 one ended at 294 fF on a nor2_1 with a 3.7 ns edge, after the re-route below had lengthened
+    # it from 190. Hold buffers and delay cells keep their own load, and clock nets have their own step above.
+    set long_nets [exec awk {
+        FNR == NR && /^ *cell *\(/ {gsub(/[()"]/, " "); cell = $2}
+        FNR == NR && /max_capacitance/ {gsub(/;/, ""); if (!(cell in limit)) limit[cell] = $3}
+        FNR == NR {next}
+        /^\*[0-9]+ / && NF == 2 {name[$1] = $2}
+        /^\*D_NET/ {load = $3 * 1.12}
+        /^\*I .* O / {
+            split($2, pin, ":")
+            for (i = 1; i < NF; i++) {
+                if ($i == "*D" && ($(i + 1) in limit) && load > 0.5 * limit[$(i + 1)]) {
+                    print name[pin[1]], pin[2], $(i + 1), load
+                }
+            }
+        }
+    } $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $out_dir/routed.spef]
+    set long_net_buffers {}
+    foreach line [split [string trim $long_nets] \n] {
+        # Keep the escapes on brackets, which the database's names carry too
+        if {![regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> inst_name pin_name master load]} {
+            error "ECO: cannot read the extracted driver line '$line'"
+        }
+        if {[string match sg13g2_dlygate* $master] || [string match hold* $inst_name]} {
+            continue
+        }
+        regsub -all {\\([^\[\]])} $inst_name {\1} inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst == "NULL"} {
+            error "ECO: extracted driver $inst_name is not in the design"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        lassign [$inst getLocation] x y
+        set index [llength $long_net_buffers]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name long_net_buffer_$index -net_name long_net_$index]]
+        $buffer setDoNotTouch 1
+        lappend long_net_buffers $buffer
+        puts [format "ECO: %s/%s (%s) drives %.0f fF, buffered" $inst_name $pin_name $master [expr {$load * 1000}]]
+    }
+    puts "ECO: [llength $long_net_buffers] long nets buffered"
+
+    # Repair with margins for the full re-route below, which on rel-1's database left the clock-gate enables 0.4 ns
+    # over the slew limit after a repair at 10%, and two hold paths 0.07 ns short after a repair at 0.05 ns. On rel-5
+    # a hold margin of 0.15 ns found 1,482 endpoints and ran out of buffers (RSZ-0060) at 2% of the instances.
+    # Repair then legalizes with the unchanged cells locked, so that only new and resized cells move.
     repair_design -slew_margin 40 -cap_margin 30
     foreach inst $shift_hold_buffers {
         $inst setDoNotTouch 1
