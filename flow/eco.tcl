@@ -255,10 +255,12 @@ if {$open > 0} {
         $inst setDoNotTouch 1
     }
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+
+    # Free the long-net buffers for hold repair, which cannot put a buffer in front of a dont_touch load (RSZ-3009)
     foreach buffer $long_net_buffers {
         $buffer setDoNotTouch 0
     }
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
     # Add spare groups for repair buffers placed out of reach of every group
     add_spare_groups ECO
