@@ -127,19 +127,20 @@ BIST       bist   0.05                      0.50
 Results
 -------
 
-All checks ran on the release run rel-1 (commit e9c3fcb), on its final database, netlist and GDS, with parasitics
+All checks ran on the release run rel-6 (commit 8946c5e), on its final database, netlist and GDS, with parasitics
 estimated from placement for the IR check.
 
 ==================== ===================================================================================
 Check                Result
 ==================== ===================================================================================
 X check              Pass on ``synth.v`` and the final netlist, 400 samples each with no unknown bit
-Scan shift           Pass, 16 chains of 325 flops, falling-edge flops at the chain heads
+Scan shift           Pass, 16 chains of 325 or 326 flops, falling-edge flops at the chain heads
 BIST and latencies   Pass on the final netlist: done and pass after 71,692 cycles, pass-through 3.5 cycles,
                      local read 5.5 cycles
 Die size             Pass, die 2782.08 um, starting utilization 53.30%
-Decap                Pass, 7.26% of logic area, lowest of 279 bins 5.85%
-Spares               Pass, 1.87% of placed cells, every input tied, farthest logic cell 235 um from a group
+Decap                Pass, 7.15% of logic area, lowest of 279 bins 6.02%
+Spares               Pass, 675 cells in 45 groups (1.78% of placed cells), every input tied, farthest logic
+                     cell 238 um from a group
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
 IR drop              Pass, see below
@@ -148,13 +149,12 @@ IR drop              Pass, see below
 ========== ======== ================= ================= =====================================================
 Workload   Power    VDD drop          VSS drop          Worst place
 ========== ======== ================= ================= =====================================================
-Sustained  17.45 mW 0.177%            0.324%
-BIST       65.45 mW 5.70 mV (0.475%)  6.26 mV (0.521%)  VDD at (1281, 1501) um, VSS at (1343, 1860) um, both
-                                                        on cell rows in the middle band
+Sustained  17.38 mW 0.211%            0.254%
+BIST       66.50 mW 6.71 mV (0.559%)  7.27 mV (0.606%)  VDD at (1343, 1932) um, VSS at (1337, 1958) um
 ========== ======== ================= ================= =====================================================
 
 BIST is the peak, at 3.8 times the sustained workload's power. The sign-off command's own IR check, fed at the
-same four points per supply with the bench's BIST window, read 0.48% on VDD and 0.59% on VSS on the same layout.
+same four points per supply with the bench's BIST window, read 0.42% on VDD and 0.55% on VSS on the same layout.
 
 The self-test fails every script on its bad input in ``tests/cases/``.
 

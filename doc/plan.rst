@@ -482,7 +482,9 @@ Spare groups of about 20 cells, two scan flip-flops among them, have their input
 placement on a grid of about 280 um pitch wherever there is logic, with extra groups along the vault channels. On a
 square grid no point is farther than 280 / sqrt(2) = 198 um from a grid point, so every logic cell lies within
 250 um of a group, even where a group has to move off a macro. The target is about 1.5% of instances, which is about
-450 cells (22 groups) at 30,000 instances. The decap and spare figures are measured on the routed design.
+450 cells (22 groups) at 30,000 instances. Buffers that the clock tree and the repairs add can land beyond every
+group's reach, at the core's edges and in the vault channels, so the route stage and the repair after routing each
+add a group wherever that happens. The decap and spare figures are measured on the routed design.
 
 DFT
 ---

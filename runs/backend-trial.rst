@@ -295,3 +295,43 @@ re-route, since its gate now sits across the write data queue row from its enabl
 gate-1. The change was taken back out of ``flow/cts.tcl``, so that ``make`` rebuilds rel-5; it needs the enables
 of the byte buffer kept on their gates' side of the macro row, or buffered across it, before it can return.
 
+
+gate-2
+------
+
+The flow of da37617 by ``make gds`` in a checkout of its own, 6 threads for the back end, then ``make signoff
+THREADS=7`` beside rel-6's. It is gate-1's clock tree stage with the repair after routing of rel-6: the repair
+puts an ``sg13g2_buf_8`` beside every small driver whose routed load is at least half its limit, and adds spare
+groups for its own buffers. The tree and route stages equal gate-1's in content and gave the same figures::
+
+    Clock tree: 174 clock gates moved beside their registers
+    Slack: routed slow setup worst 0.042 ns, total 0.000 ns, 0 endpoints
+    ECO: 58 timing and electrical violations after routing
+    ECO: 247 long nets buffered
+    [INFO RSZ-0038] Inserted 133 buffers in 161 nets.
+    Slack: repaired slow setup worst 0.222 ns, total 0.000 ns, 0 endpoints      (gate-1: -1.094 ns)
+    Slack: repaired fast hold worst -0.002 ns, total -0.002 ns, 1 endpoints     (u_vault0.u_bank1 A_ADDR[7])
+
+The byte-buffer clock-gate enable that broke gate-1 now meets setup, and the own measure of port skew in shift
+reads 1.211 ns on the repaired database. Sign-off passes port skew in every mode (clocks 27 of 28 items, the
+28th being rel-5's stale pending row), but three other items miss::
+
+    OPEN  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout20764/X 336 fF (at most 300)
+                       (302.8 fF at the typical corner; the same in shift and bist)
+    FAIL  slack        output_setup/shift/slow_1p08V_125C: -0.1131 ns, spi_miso_core$_DFF_NN0_/Q to spi_miso
+                       hold/shift/slow_1p08V_125C: -0.017672 ns, u_core.bist_backgrounds[2]$_DFFE_PN0P_/Q to
+                       u_core.u_ds_rx.u_link.crc_q[7]$_DFFE_PN0P_/SCD (-0.0100 ns at the fast corner)
+
+``fanout20764`` is a buffer that repair added after the long-net step, estimated from its pins' places, so the
+step never saw its routed load. On the SPI output path the pad's driver ``place14174`` stayed an
+``sg13g2_buf_4``, where rel-6's repair made it an ``sg13g2_buf_8``, and the register's clock arrives 0.17 ns later
+than on rel-6 (3.79 ns after the edge). The scan hold miss is on a path that the repair after routing does not see, since it times func alone.
+DRC (5,590 s) and LVS (26 of 26 items) pass on gate-2's GDS, as do the other checks that rel-6 passes::
+
+    SIGNOFF FAIL hornpipe (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical
+    figures: ... setup_slack_ns=-0.1131 hold_slack_ns=-0.017672 ...
+
+Its clocks check failed only on rel-5's stale pending row. gate-2 was therefore not taken as the release. It shows that the clock-gate move closes port skew once the
+enables are buffered, and that three more steps are needed with it: the long-net step run again after repair on
+the buffers that repair adds, the pad-driver step extended to ``sg13g2_buf_4`` drivers, and a shift-mode hold
+check after the re-route.

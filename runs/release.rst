@@ -392,3 +392,72 @@ Spares, farthest logic cell      234 um              284 um (1 cell)
 IR drop, BIST, VDD / VSS         0.507% / 0.481%     0.557% / 0.605%
 ================================ =================== ==================
 
+
+rel-6
+-----
+
+The flow of 8946c5e by ``make gds`` in a checkout of its own, 6 threads for the back end, from the route stage on
+(placement and clock tree unchanged in content from rel-5), then ``make signoff SIGNOFF_FLAGS=--record THREADS=7``
+beside gate-2's sign-off. Against rel-5 it changes the repair after routing alone, whose first two attempts stopped
+and were fixed before this run (ea57046, da37617). The route stage gave rel-5's figures again, since its spare-group
+code only moved into ``flow/spare_groups.tcl``.
+
+rel-5's two capacitance misses were clock-gate enables of the upstream receiver's byte buffer that run round vault
+1's write data queue row. Repair sizes each net from its pins' places, so it never saw their routed load. The
+repair after routing now reads the drivers and loads of the routed extraction (``*C_UNIT`` 1.12) and puts an
+``sg13g2_buf_8`` beside every small driver whose load is at least half its Liberty limit (244 nets here), leaving
+out clock nets, hold buffers and delay cells. rel-5's spare miss was a repair buffer of that stage; the stage now
+adds spare groups as the route stage does, and added one at (1159, 520) um. Flow::
+
+    Slack: routed slow setup worst -0.036 ns, total -0.036 ns, 1 endpoints        (as rel-5)
+    ECO: 48 timing and electrical violations after routing
+    ECO: 244 long nets buffered
+    [INFO RSZ-0038] Inserted 118 buffers in 146 nets.
+    ECO: spare group 44 added at (1159, 520) um for 1 cells
+    [INFO DRT-0199]   Number of violations = 0.
+    Slack: repaired slow setup worst -0.107 ns, total -0.107 ns, 1 endpoints      (own extraction; rel-5 -0.144)
+    Slack: repaired fast hold worst 0.059 ns, total 0.000 ns, 0 endpoints         (rel-5 0.053)
+    Finish: logic      37906 cells,    675303 um2
+    check_decap: 279 bins hold logic, 0 below 5%, lowest 6.02%
+
+Sign-off::
+
+    PASS  design, size, structure, equiv, placement, bench (17 of 17), grid, antenna, crossings (14 of 14),
+          coverage, parasitics, slack (57 of 57), corners, macros, exceptions, constrained, sdc, gatesim (24 of 24),
+          power, ir, mutants, rtl, goals
+    FAIL  electrical   pending/*: nothing fails under the pending row hornpipe:electrical: remove the row
+    OPEN  clocks       port_skew/shift/slow_1p08V_125C/clk_core: 1.4858 ns (at most 1.2),
+                       u_core.bist_bank0_dout[35]$_DFF_P_/CLK at 4.306, mean 2.82; 4 of 5211 port registers over
+    OPEN  routing      top_layer: 51 nets above Metal5 (the bond-pad ports, as before; tool row)
+    PASS  lvs          26 of 26 items passed, 2077 s
+    PASS  drc          3 of 3 items passed, 5624 s
+    SIGNOFF FAIL hornpipe (not signed off): 25 passed; failed: electrical; open: routing, clocks
+    figures: ... power_mw=98.306 period_ns=10 setup_slack_ns=0.12974 hold_slack_ns=0.062438 ...
+
+Setup and hold, slew and capacitance are met in every mode at every corner. The electrical check failed only on
+rel-5's pending row, which is now removed. Port skew in shift is still open, on the same four bank capture
+registers of vault 0 as on rel-5: their clock gate sits south of the write data queue row and they sit north of
+it. Trial gate-2 (``backend-trial.rst``), the same flow with every clock gate moved beside its registers, passed
+port skew in sign-off but missed shift-mode timing and one capacitance limit, so it was not taken.
+
+The own checks (``make own-checks``, run on this build while DRC ran) all pass: scan shift through all 16 chains,
+the X check on both netlists, the full BIST on the final netlist (done and pass after 71,692 cycles, latencies 3.5
+and 5.5 cycles), die size (53.30%), decap (7.15%, lowest bin 6.02%), spares (675 cells, 1.78%, farthest logic cell
+238 um), signal layers, TopMetal2 spacing and IR drop (BIST 0.559% on VDD and 0.606% on VSS; sustained workload
+0.211% and 0.254%).
+
+``runs/signoff.csv`` is the file that this run wrote with ``--record``. ``make views`` ran on this database and
+wrote every view; its own timing of the views reads setup -0.107 ns at the slow corner from the flow's extraction,
+where sign-off reads +0.130 ns.
+
+================================ =================== ==================
+Figure                           rel-5 (60579ce)     rel-6 (8946c5e)
+================================ =================== ==================
+Setup, worst, every mode         +0.101 ns           +0.130 ns
+Hold, worst, every mode          +0.025 ns           +0.062 ns
+Capacitance, pins over           2                   0
+Port skew in shift               1.516 ns            1.486 ns
+Logic cells, area                37,635, 669,127 um2 37,906, 675,303 um2
+Decap, lowest bin                7.22%, 5.98%        7.15%, 6.02%
+Spares, farthest logic cell      284 um (1 cell)     238 um
+================================ =================== ==================

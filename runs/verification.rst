@@ -165,3 +165,11 @@ ci-10
 ``.ci/run`` in a fresh clone of 122d391, the commit that records rel-5 and gate-1, with HOME set to an empty
 folder: exit 0 after 546 s. Its flow, constraints and RTL equal 60579ce's.
 
+
+ci-11
+-----
+
+``.ci/run`` in a fresh clone of da37617, with HOME set to an empty folder and the whole run held to one core
+(``taskset -c 14``) while two sign-off runs used the others: exit 0 after 1,793 s. The time reflects the single
+core; ci-10 took 546 s with the machine free. The flow through placement, constraints and RTL of da37617 equal
+rel-6's commit 8946c5e, which changes only the clock tree stage.
