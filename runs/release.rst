@@ -398,8 +398,10 @@ rel-6
 
 The flow of 8946c5e by ``make gds`` in a checkout of its own, 6 threads for the back end, from the route stage on
 (placement and clock tree unchanged in content from rel-5), then ``make signoff SIGNOFF_FLAGS=--record THREADS=7``
-beside gate-2's sign-off. Against rel-5 it changes the repair after routing alone, whose first two attempts stopped
-and were fixed before this run (ea57046, da37617). The route stage gave rel-5's figures again, since its spare-group
+beside gate-2's sign-off. Against rel-5 it changes the repair after routing alone. Its first two attempts stopped
+and were fixed before this run: ef0854e on a driver name whose bracket escapes list parsing had dropped (fixed in
+ea57046), and ea57046 in hold repair on a driver whose only load was a dont_touch long-net buffer (RSZ-3009, fixed
+in da37617). The route stage gave rel-5's figures again, since its spare-group
 code only moved into ``flow/spare_groups.tcl``.
 
 rel-5's two capacitance misses were clock-gate enables of the upstream receiver's byte buffer that run round vault
