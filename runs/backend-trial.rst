@@ -331,7 +331,8 @@ DRC (5,590 s) and LVS (26 of 26 items) pass on gate-2's GDS, as do the other che
     SIGNOFF FAIL hornpipe (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical
     figures: ... setup_slack_ns=-0.1131 hold_slack_ns=-0.017672 ...
 
-Its clocks check failed only on rel-5's stale pending row. gate-2 was therefore not taken as the release. It shows that the clock-gate move closes port skew once the
+Its clocks check failed only on rel-5's stale pending row. The own checks of ``make signoff`` pass on gate-2 too
+(decap lowest bin 5.65%, spares 1.79% with the farthest logic cell 238 um from a group). gate-2 was therefore not taken as the release. It shows that the clock-gate move closes port skew once the
 enables are buffered, and that three more steps are needed with it: the long-net step run again after repair on
 the buffers that repair adds, the pad-driver step extended to ``sg13g2_buf_4`` drivers, and a shift-mode hold
 check after the re-route.

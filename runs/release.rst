@@ -442,7 +442,8 @@ registers of vault 0 as on rel-5: their clock gate sits south of the write data 
 it. Trial gate-2 (``backend-trial.rst``), the same flow with every clock gate moved beside its registers, passed
 port skew in sign-off but missed shift-mode timing and one capacitance limit, so it was not taken.
 
-The own checks (``make own-checks``, run on this build while DRC ran) all pass: scan shift through all 16 chains,
+The own checks (``make own-checks``, run on this build while DRC ran, and again by ``make signoff`` after the
+command) all pass: scan shift through all 16 chains,
 the X check on both netlists, the full BIST on the final netlist (done and pass after 71,692 cycles, latencies 3.5
 and 5.5 cycles), die size (53.30%), decap (7.15%, lowest bin 6.02%), spares (675 cells, 1.78%, farthest logic cell
 238 um), signal layers, TopMetal2 spacing and IR drop (BIST 0.559% on VDD and 0.606% on VSS; sustained workload
