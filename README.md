@@ -19,9 +19,10 @@ The design is **not signed off**. The whole chip runs from RTL to a GDS with pad
 latest full run is the release run rel-6 (8946c5e), whose repair after routing buffers long routed nets and adds
 spare groups. On rel-6 setup, hold, slew and capacitance are met in every mode at every corner, DRC is clean with
 pads, seal ring and fill, and LVS and antennas pass. One target is open, port skew in shift, and one routing item
-stays on a row of its own as a fault of the command. Every miss is listed with its figure in `signoff/pending`. The RTL is frozen at
-ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the one made since
-(an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
+stays on a row of its own as a fault of the command. Every miss is listed with its figure in `signoff/pending`.
+The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test,
+and the one made since (an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL
+freeze.
 
 Closed:
 
