@@ -54,6 +54,7 @@ ci-10           122d391   placement (CI)     --               --        --      
 ci-11           da37617   placement (CI)     --               --        --      --       not run  --     --
 gate-2          da37617   full sign-off      +0.294           0         -0.018  0        0        37,619 670,854
 rel-6           8946c5e   full sign-off      +0.130           0         +0.062  0        0        37,906 675,303
+ci-12           abdd285   placement (CI)     --               --        --      --       not run  --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
@@ -63,7 +64,7 @@ be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which change
 
 Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verification.rst`` (bench-rtl, mutants-1,
 mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7, ci-8, ci-9, ci-10,
-ci-11); ``backend-trial.rst``
+ci-11, ci-12); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1, gate-2); ``release.rst``
 (rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, rel-6). ``signoff.csv`` holds the figures that the
 command wrote for rel-6 with ``--record``, which its record check compares later runs against.

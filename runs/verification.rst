@@ -173,3 +173,9 @@ ci-11
 (``taskset -c 14``) while two sign-off runs used the others: exit 0 after 1,793 s. The time reflects the single
 core; ci-10 took 546 s with the machine free. The flow through placement, constraints and RTL of da37617 equal
 rel-6's commit 8946c5e, which changes only the clock tree stage.
+
+ci-12
+-----
+
+``.ci/run`` in a fresh clone of abdd285, the commit that records rel-6, with HOME set to an empty folder and the
+machine free: exit 0 after 442 s.

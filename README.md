@@ -91,7 +91,7 @@ recorded in `runs/backend-trial.rst` and `runs/verification.rst`.
 | DRC | clean, no waiver | clean on every deck | met | 8946c5e, rel-6 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8946c5e, rel-6 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: clocks open, one routing item on a tool row; electrical failed only on its stale pending row, now removed | open | 8946c5e, rel-6 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 6 s, exit 0, with the machine free; 29 min 53 s, exit 0, held to one core | met | 122d391, ci-10; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 22 s, exit 0, with the machine free; 29 min 53 s, exit 0, held to one core | met | abdd285, ci-12; da37617, ci-11 |
 
 ## Using the repository
 
