@@ -52,6 +52,8 @@ rel-5           60579ce   full sign-off      +0.101           0         +0.025  
 gate-1          18b9fe5   repair and route   see record       --        --      0        0 router --     --
 ci-10           122d391   placement (CI)     --               --        --      --       not run  --     --
 ci-11           da37617   placement (CI)     --               --        --      --       not run  --     --
+eco-e           ef0854e   repair (stopped)   --               --        --      --       not run  --     --
+eco-f           ea57046   repair (stopped)   --               --        --      --       not run  --     --
 gate-2          da37617   full sign-off      +0.294           0         -0.018  0        0        37,619 670,854
 rel-6           8946c5e   full sign-off      +0.130           0         +0.062  0        0        37,906 675,303
 ci-12           abdd285   placement (CI)     --               --        --      --       not run  --     --
@@ -66,5 +68,5 @@ Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verificati
 mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7, ci-8, ci-9, ci-10,
 ci-11, ci-12); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1, gate-2); ``release.rst``
-(rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, rel-6). ``signoff.csv`` holds the figures that the
+(rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, eco-e, eco-f, rel-6). ``signoff.csv`` holds the figures that the
 command wrote for rel-6 with ``--record``, which its record check compares later runs against.

@@ -398,11 +398,19 @@ rel-6
 
 The flow of 8946c5e by ``make gds`` in a checkout of its own, 6 threads for the back end, from the route stage on
 (placement and clock tree unchanged in content from rel-5), then ``make signoff SIGNOFF_FLAGS=--record THREADS=7``
-beside gate-2's sign-off. Against rel-5 it changes the repair after routing alone. Its first two attempts stopped
-and were fixed before this run: ef0854e on a driver name whose bracket escapes list parsing had dropped (fixed in
-ea57046), and ea57046 in hold repair on a driver whose only load was a dont_touch long-net buffer (RSZ-3009, fixed
-in da37617). The route stage gave rel-5's figures again, since its spare-group
-code only moved into ``flow/spare_groups.tcl``.
+beside gate-2's sign-off. Against rel-5 it changes the repair after routing alone. The route stage gave rel-5's
+figures again, since its spare-group code only moved into ``flow/spare_groups.tcl``.
+
+Two attempts at the new repair stopped before this run, each on the routed databases of both rel-6's and gate-2's
+checkouts (rows eco-e and eco-f)::
+
+    Error: eco.tcl, 312 ECO: extracted driver u_core.bist_addr[6]$_DFF_PN0_ is not in the design      (ef0854e)
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin '_32199_/X'.                                     (ea57046)
+
+The first came after 51 nets had been buffered: list parsing dropped the bracket escapes that the database's names
+carry, and ea57046 reads the line with a pattern instead. A test of that step on rel-5's routed database found all
+248 drivers. The second came in hold repair, which cannot put a buffer in front of a dont_touch load, and the only
+load of ``_32199_`` was a long-net buffer held for setup repair; da37617 frees the buffers before hold repair.
 
 rel-5's two capacitance misses were clock-gate enables of the upstream receiver's byte buffer that run round vault
 1's write data queue row. Repair sizes each net from its pins' places, so it never saw their routed load. The
