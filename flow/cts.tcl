@@ -133,6 +133,44 @@ if {[llength [$forwarded_net getITerms]] == 1} {
 global_connect
 detailed_placement
 
+# Move each clock gate onto the row of its registers, beside the one nearest their middle
+# The placer leaves a gate by the logic of its enable, up to 490 um from its registers and often across a macro
+# row from them. Its branch then detours round the macro, and the repair after routing buffered the slow edges,
+# which left bank capture registers 1.5 ns behind the mean clock arrival in shift. The enable is a data net,
+# which repair buffers.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks [[$iterm getInst] getLocation]
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set middle_x [lindex [lsort -integer [lmap sink $sinks {lindex $sink 0}]] [expr {[llength $sinks] / 2}]]
+    set middle_y [lindex [lsort -integer [lmap sink $sinks {lindex $sink 1}]] [expr {[llength $sinks] / 2}]]
+    set best inf
+    foreach sink $sinks {
+        set distance [expr {abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set target $sink
+        }
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) > 40 * $dbu} {
+        $inst setLocation {*}$target
+        incr moved_gates
+    }
+}
+detailed_placement
+puts "Clock tree: $moved_gates clock gates moved beside their registers"
+
 # Build the trees
 # The kit's fanout limit of 8 binds clock nets too, so leaves are clustered by 8 at most.
 # Level balancing keeps branches behind clock gates and test muxes level with free branches.
