@@ -41,13 +41,17 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
 	$(call run_backend,flow/route.tcl,$(BACKEND_DIR)/hold.odb,route)
 	@grep -E "^(Decap|Slack|Route):|GRT-0096|Total .*[0-9]+ / +[0-9]+ / +[0-9]+|DRT-0199" $(BACKEND_DIR)/route.log
 
-# Repair on extracted parasitics, and route the repaired nets again
-$(BACKEND_DIR)/eco.inputs: $(BACKEND_DIR)/route.odb flow/eco.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) \
-		$(wildcard constraints/*.sdc)
+# Repair on extracted parasitics in func mode, then hold in shift mode, and route the repaired design again
+$(BACKEND_DIR)/eco.inputs: $(BACKEND_DIR)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl \
+		flow/eco_checks.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
 	$(record_inputs)
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	$(call run_backend,flow/eco.tcl,$(BACKEND_DIR)/route.odb,eco)
-	@grep -E "^(Slack|ECO):|DRT-0199" $(BACKEND_DIR)/eco.log
+	@grep -E "^(Slack|ECO):" $(BACKEND_DIR)/eco.log
+	$(call run_backend,flow/eco_shift.tcl,$(BACKEND_DIR)/eco_func.odb,eco_shift)
+	@grep -E "^(Slack|Shift hold):" $(BACKEND_DIR)/eco_shift.log
+	$(call run_backend,flow/eco_route.tcl,$(BACKEND_DIR)/eco_shift.odb,eco_route)
+	@grep -E "^(Slack|ECO):|DRT-0199" $(BACKEND_DIR)/eco_route.log
 
 # Fill cells and the final database, DEF and netlist, with the decap share measured on them
 $(BACKEND_DIR)/finish.inputs: $(BACKEND_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) scripts/check_decap.tcl

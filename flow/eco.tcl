@@ -12,62 +12,15 @@ set_false_path -to [get_clocks {clk_us_tx clk_ds_tx}]
 set_wire_parasitics
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Extract the routed wires with the kit's rules, and time each corner on them at sign-off's capacitance scale
-# The rules are nominal. Sign-off reads them at 1.12 times the capacitance at the slow corner and 0.88 at the fast
-# one, so each corner gets a copy with that unit.
-proc extract_routed {name} {
-    global out_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $out_dir/$name.spef
-    foreach {corner unit} {slow 1.12 fast 0.88} {
-        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $out_dir/$name.spef > $out_dir/$name.$corner.spef
-        read_spef -corner $corner $out_dir/$name.$corner.spef
-    }
-}
+source [file dirname [info script]]/eco_checks.tcl
 
 # Keep the routed database as it is, in case nothing needs repair
 # Extraction drops the router's patches (Metal2 to Metal4 minimum area), so every database is written before it,
-# under a partial name that becomes the stage's checkpoint only once the stage has ended.
-write_db $out_dir/eco.odb.part
+# under a partial name that becomes the checkpoint only once the repair has ended.
+write_db $out_dir/eco_func.odb.part
 extract_routed routed
 report_corner_slack routed
 
-# Return the register clock pins whose slew at the slow corner would break sign-off's 150 ps at the typical one
-# The slow corner's clock edges are about 1.45 times the typical ones, so 0.15 ns leaves some margin.
-proc slow_clock_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] > 0.15} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-# Count what is left to repair: antenna violations, negative slack at either corner, and slew, capacitance or
-# fanout over a limit
-# The output pads carry the board's load beyond their own limits, which no repair can change, so they are left out.
-proc open_items {} {
-    global out_dir
-    set count [check_antennas -report_file $out_dir/reports/antenna_eco.rpt]
-    foreach corner {slow fast} {
-        foreach path_delay {max min} {
-            incr count [llength [find_timing_paths -path_delay $path_delay -scenes $corner \
-                -group_path_count 1000000 -slack_max 0]]
-        }
-    }
-    incr count [llength [slow_clock_pins]]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/eco_drv.rpt
-    set report [open $out_dir/reports/eco_drv.rpt]
-    foreach line [split [read $report] \n] {
-        if {[string match *VIOLATED* $line] && ![string match u_pad_*/pad* [string trim $line]]} {
-            incr count
-        }
-    }
-    close $report
-    return $count
-}
 set open [open_items]
 puts "ECO: $open timing and electrical violations after routing"
 
@@ -137,14 +90,22 @@ if {$open > 0} {
             continue
         }
         set driver_inst [$driver getInst]
-        if {[regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]] &&
-                [get_property [get_pins [$driver_inst getName]/X] slew_max] > 0.3} {
+        set driver_master [[$driver_inst getMaster] getName]
+        if {![regexp {^sg13g2_buf_[124]$} $driver_master] ||
+                [get_property [get_pins [$driver_inst getName]/X] slew_max] <= 0.25} {
+            continue
+        }
+        if {$driver_master eq "sg13g2_buf_4"} {
+            # Size a medium buffer up in place: on gate-2 the SPI output's sg13g2_buf_4 gave the pad a 0.34 ns edge,
+            # which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8.
+            replace_cell [$driver_inst getName] sg13g2_buf_16
+        } else {
             lassign [$driver_inst getLocation] x y
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/c2p] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name pad_driver_$pad_drivers -net_name pad_driver_net_$pad_drivers
-            incr pad_drivers
         }
+        incr pad_drivers
     }
     puts "ECO: $pad_drivers output pads given a large driver"
 
@@ -280,46 +241,10 @@ if {$open > 0} {
     check_placement -verbose
     global_connect
 
-    # Tear up every wire and route the whole design again on the new global routes
-    # The router cannot read back its own jogs onto off-grid macro and pad pins (DRT-1010, non-orthogonal wire),
-    # and a partial route of the repaired design started with nearly 500,000 markers.
-    set torn 0
-    foreach net [$block getNets] {
-        if {[$net getWire] != "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr torn
-        }
-    }
-    puts "ECO: $torn nets to route again"
-
-    # Route globally afresh with the route stage's layer adjustments
-    # An incremental global route of every net stopped on rel-2 with congestion (GRT-0116) that the full router,
-    # with its congestion iterations, resolves; the detailed router takes any overflow that is left.
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.2
-    set_global_routing_layer_adjustment Metal4 0.05
-    set_global_routing_layer_adjustment Metal5 0.05
-    global_route -congestion_iterations 60 -allow_congestion -verbose \
-        -congestion_report_file $out_dir/reports/congestion_eco.rpt
-    detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
-
-    # Repair antennas on the new wires, and route again until none is left
-    # Each route can lengthen other nets past the rule, which left two nets over it on rel-1 after one round.
-    for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-        detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
-    }
-    global_connect
-    check_antennas -report_file $out_dir/reports/antenna_eco.rpt
-
-    write_db $out_dir/eco.odb.part
-    extract_routed repaired
-    report_corner_slack repaired
-    puts "ECO: [open_items] timing and electrical violations after repair"
+    # Hand the repaired placement to the shift-mode hold repair, and the re-route after it
+    write_db $out_dir/eco_func.odb.part
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $out_dir/reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $out_dir/reports/eco_hold.rpt
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $out_dir/reports/eco_hold.rpt
-puts "ECO: [llength [$block getInsts]] instances"
-file rename -force $out_dir/eco.odb.part $out_dir/eco.odb
+set handle [open $out_dir/eco_func.changed w]
+puts $handle [expr {$open > 0}]
+close $handle
+file rename -force $out_dir/eco_func.odb.part $out_dir/eco_func.odb
