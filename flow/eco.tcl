@@ -97,8 +97,9 @@ if {$open > 0} {
         }
         if {$driver_master eq "sg13g2_buf_4"} {
             # Size a medium buffer up in place: on gate-2 the SPI output's sg13g2_buf_4 gave the pad a 0.34 ns edge,
-            # which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8.
-            replace_cell [$driver_inst getName] sg13g2_buf_16
+            # which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8. The database swaps it, since
+            # replace_cell stops on the mixed estimated and extracted parasitics (EST-0104).
+            $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
         } else {
             lassign [$driver_inst getLocation] x y
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/c2p] \
