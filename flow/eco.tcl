@@ -95,17 +95,13 @@ if {$open > 0} {
                 [get_property [get_pins [$driver_inst getName]/X] slew_max] <= 0.25} {
             continue
         }
-        if {$driver_master eq "sg13g2_buf_4"} {
-            # Size a medium buffer up in place: on gate-2 the SPI output's sg13g2_buf_4 gave the pad a 0.34 ns edge,
-            # which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8. The database swaps it, since
-            # replace_cell stops on the mixed estimated and extracted parasitics (EST-0104).
-            $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-        } else {
-            lassign [$driver_inst getLocation] x y
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/c2p] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name pad_driver_$pad_drivers -net_name pad_driver_net_$pad_drivers
-        }
+        # A medium driver gets a larger buffer than a small one: on gate-2 the SPI output's sg13g2_buf_4 gave the pad
+        # a 0.34 ns edge, which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8.
+        set buffer_cell [expr {$driver_master eq "sg13g2_buf_4" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+        lassign [$driver_inst getLocation] x y
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$inst getName]/c2p] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name pad_driver_$pad_drivers -net_name pad_driver_net_$pad_drivers
         incr pad_drivers
     }
     puts "ECO: $pad_drivers output pads given a large driver"
