@@ -18,10 +18,16 @@ read_spef -corner fast $out_dir/routed.fast.spef
 report_corner_slack shift
 
 # Repair hold at both corners with a margin for the re-route, then legalize the new buffers alone
-# A margin of 0.1 ns took 42 endpoints of gate-2 at the fast corner, and 0.12 ns took 352.
+# A margin of 0.1 ns took 42 endpoints of gate-2 at the fast corner, and 0.12 ns took 352. The earlier hold
+# buffers are freed for it, since repair cannot put a buffer in front of a dont_touch load (RSZ-3009).
 set existing [dict create]
+set held {}
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
+    if {[$inst isDoNotTouch] && [string match hold* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
 set locked {}
@@ -41,12 +47,15 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Keep the new hold buffers from the functional repair on the global routes, which would size them down
-foreach inst $added {
+# Keep every hold buffer from the functional repair on the global routes, which would size them down
+foreach inst [concat $held $added] {
     $inst setDoNotTouch 1
 }
 puts "Shift hold: [llength $added] hold buffers added after the functional repair"
 report_corner_slack shift_repaired
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $out_dir/reports/eco_shift_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $out_dir/reports/eco_shift_hold.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $out_dir/reports/eco_shift_hold.rpt
 
 set handle [open $out_dir/eco_shift.changed w]
 puts $handle [expr {[llength $added] > 0}]
