@@ -106,53 +106,11 @@ if {$open > 0} {
     }
     puts "ECO: $pad_drivers output pads given a large driver"
 
-    # Move each leaf clock buffer that sits over 100 um from a tight group of its sinks into the group
-    # The tree builder can leave a leaf buffer across a macro row from its registers, so that the leaf wire runs round
-    # the macro. On rel-7 four bank capture registers hung on such a 260 fF wire behind a buffer of the step below,
-    # 0.3 ns after their neighbours and the latest clock arrival in shift.
-    set moved_leaves [dict create]
-    set moved_nets [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
-            continue
-        }
-        set output [$inst findITerm X]
-        set sinks {}
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
-                set sinks {}
-                break
-            }
-            lappend sinks [lrange [$iterm getAvgXY] 1 2]
-        }
-        if {[llength $sinks] == 0} {
-            continue
-        }
-        set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
-        set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-        set spread [tcl::mathfunc::max {*}[lmap sink $sinks {
-            expr {abs([lindex $sink 0] - $middle_x) + abs([lindex $sink 1] - $middle_y)}}]]
-        lassign [$output getAvgXY] found x y
-        if {abs($x - $middle_x) + abs($y - $middle_y) > 100 * $dbu && $spread < 60 * $dbu} {
-            $inst setLocation $middle_x $middle_y
-            dict set moved_leaves [$inst getName] 1
-            dict set moved_nets [[$output getNet] getName] 1
-        }
-    }
-    puts "ECO: [dict size $moved_leaves] leaf clock buffers moved into their sinks' group"
-
     # Put a buffer beside each group of clock pins with a slow edge, eight pins at most
     # Leaf nets whose flops lie on both sides of a macro are routed around it, up to 1 mm for 300 um of placement.
-    # The nets of moved leaf buffers are left out, since their extracted wires are gone.
     set clusters [dict create]
     foreach pin [slow_clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {[dict exists $moved_nets [[$iterm getNet] getName]]} {
-            continue
-        }
         lassign [$iterm getAvgXY] found x y
         dict lappend clusters "[[$iterm getNet] getName] [expr {$x / (40 * $dbu)}] [expr {$y / (40 * $dbu)}]" \
             [list $pin $x $y]
@@ -268,7 +226,7 @@ if {$open > 0} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
-                [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved_leaves $name]} {
+                [dict get $masters $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
