@@ -81,6 +81,7 @@ if {$open > 0} {
     # In shift the SPI output leaves through its 16 mA pad into 10 pF within 20 ns of its falling-edge register, and
     # a small buffer's slow edge at the pad costs that path about half a nanosecond.
     set pad_drivers 0
+    set moved_drivers [dict create]
     foreach inst [$block getInsts] {
         if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} {
             continue
@@ -99,6 +100,16 @@ if {$open > 0} {
         # a 0.34 ns edge, which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8.
         set buffer_cell [expr {$driver_master eq "sg13g2_buf_4" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
         lassign [$driver_inst getLocation] x y
+
+        # Move a driver that a flip-flop feeds beside the flip-flop, so that the flip-flop's output wire stays short
+        # On rel-7 the SPI output register drove 91 fF to its pad driver 236 um away and to a scan input, and the
+        # shift-mode output missed setup by 0.004 ns. The move waits for the legalization below, since timing
+        # commands stop on a moved cell's parasitics (EST-0104).
+        set source [[[$driver_inst findITerm A] getNet] getFirstOutput]
+        if {$source != "NULL" && [[[$source getInst] getMaster] isSequential]} {
+            lassign [[$source getInst] getLocation] x y
+            dict set moved_drivers [$driver_inst getName] [list $x $y]
+        }
         insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$inst getName]/c2p] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name pad_driver_$pad_drivers -net_name pad_driver_net_$pad_drivers
@@ -222,11 +233,14 @@ if {$open > 0} {
 
     # Add spare groups for repair buffers placed out of reach of every group
     add_spare_groups ECO
+    dict for {name location} $moved_drivers {
+        [$block findInst $name] setLocation {*}$location
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name] &&
-                [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved_drivers $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
