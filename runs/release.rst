@@ -472,3 +472,68 @@ Logic cells, area                37,635, 669,127 um2 37,906, 675,303 um2
 Decap, lowest bin                7.22%, 5.98%        7.15%, 6.02%
 Spares, farthest logic cell      284 um (1 cell)     238 um
 ================================ =================== ==================
+
+rel-7
+-----
+
+The flow of a6dc37b in a checkout of its own, 6 threads for the back end, then ``make signoff
+SIGNOFF_FLAGS=--record THREADS=7``. It returns the clock-gate move of gate-2 (the clock tree, shift hold and route
+stages are equal in content to gate-2's, whose databases were taken over after ``sha256sum -c`` of their recorded
+inputs) and splits the repair after routing into three sessions:
+
+- ``flow/eco.tcl`` repairs in func mode as before and writes ``eco_func.odb``. A pad driver of
+  ``sg13g2_buf_4`` whose edge is over 0.25 ns now gets an ``sg13g2_buf_16`` beside it.
+- ``flow/eco_shift.tcl`` reads the shift constraints with the routed wires and repairs hold with a 0.1 ns margin,
+  for the scan paths that the func-mode repair never sees.
+- ``flow/eco_route.tcl`` tears up and routes again as before, and repairs slew and capacitance on the global
+  routes before the detailed route, where the nets that the repair added get their real length.
+
+Three attempts stopped before this run (row eco-g)::
+
+    [ERROR EST-0104] inconsistent parasitics state      (64b6511, replace_cell on the pad driver)
+    [ERROR EST-0104] inconsistent parasitics state      (3c00b0d, swapMaster on the pad driver)
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_core.u_ds_fifo.read_gray_q\[5\]$_DFF_PN0_/Q'.   (81758c9)
+
+A resized cell leaves the mixed estimated and extracted parasitics inconsistent for the next buffer insertion, so
+the pad driver gets a buffer in place of a new size. The shift-mode hold repair cannot put a buffer in front of
+a dont_touch load, so it frees the earlier hold buffers as the func-mode repair does. After the third stop,
+``eco.tcl``'s output of 81758c9 was kept (its content is a6dc37b's), and the two later sessions ran by hand with
+the make recipe's commands, after which ``make gds`` went on from the recorded inputs. Flow::
+
+    ECO: 58 timing and electrical violations after routing
+    ECO: 1 output pads given a large driver
+    ECO: 247 long nets buffered
+    Slack: shift slow hold worst 0.046 ns ...; fast hold worst 0.006 ns        (routed and estimated wires)
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    ECO: 4 cells added or resized on the global routes
+    Slack: repaired slow setup worst -0.493 ns, total -5.298 ns, 27 endpoints (own extraction)
+    Slack: repaired fast hold worst 0.004 ns, total 0.000 ns, 0 endpoints
+    Finish: logic      37661 cells,    671593 um2
+    check_decap: 280 bins hold logic, 0 below 5%, lowest 5.65%
+
+The 27 setup endpoints of the flow's own timing are all scan-enable pins (``SCE``): the flow times ``scan_en`` as
+a clk_core input in func so that repair buffers it, and the shift-mode hold buffers on its trunk lengthen that
+path. Sign-off holds ``scan_en`` low by case analysis in func and bist and times it against the 40 ns period in
+shift, where it passes. Sign-off::
+
+    PASS  electrical   28 of 28 items passed
+    FAIL  slack        output_setup/shift/slow_1p08V_125C: -0.004139 ns (at least 0),
+                       spi_miso_core$_DFF_NN0_/Q to spi_miso; 1 of 17 endpoints miss
+    FAIL  clocks       pending/*: nothing fails under the pending row hornpipe:clocks: remove the row
+    OPEN  routing      top_layer: 51 nets above Metal5: bist_mode on TopMetal2 at 2300.000 141.500 um, ...
+    PASS  lvs          26 of 26 items passed, 2265 s
+    PASS  drc          3 of 3 items passed, 6430 s
+    SIGNOFF FAIL hornpipe (not signed off): 25 passed; failed: slack, clocks; open: routing
+    figures: ... power_mw=98.192 period_ns=10 setup_slack_ns=-0.004139 hold_slack_ns=0.008063 ...
+
+Port skew passes in every mode, so the clocks row of ``signoff/pending`` fails only for being stale. The capacitance
+miss of gate-2 is gone, as is its shift-mode hold miss (worst shift hold +0.008 ns at the fast corner, a scan path
+from ``ds_tx_data_out[5]`` into the SPI shifter). The SPI output misses by 0.004 ns: its register drove 91 fF over
+236 um to the pad's buffer and to a scan input (0.74 ns from its clock), and the new ``sg13g2_buf_16`` sat beside
+that buffer. rel-8 moves the buffer beside the register. The routing check's ``top_layer`` item counts the bond-pad
+ports as before (tried again here, signoff 1.6d).
+
+Trial rel-7b (5d757dd) added a move of leaf clock buffers that sit far from their sinks, since an own measure of
+port skew read 1.232 ns on rel-7's repaired database. It was stopped in its re-route once rel-7's sign-off showed
+that port skew passes (the command's own figure on gate-2 was 0.06 ns below the own measure), and 697e228 takes the
+move back out.
