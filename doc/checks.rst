@@ -127,7 +127,7 @@ BIST       bist   0.05                      0.50
 Results
 -------
 
-All checks ran on the release run rel-6 (commit 8946c5e), on its final database, netlist and GDS, with parasitics
+All checks ran on the release run rel-8 (commit a799422), on its final database, netlist and GDS, with parasitics
 estimated from placement for the IR check.
 
 ==================== ===================================================================================
@@ -138,8 +138,8 @@ Scan shift           Pass, 16 chains of 325 or 326 flops, falling-edge flops at 
 BIST and latencies   Pass on the final netlist: done and pass after 71,692 cycles, pass-through 3.5 cycles,
                      local read 5.5 cycles
 Die size             Pass, die 2782.08 um, starting utilization 53.30%
-Decap                Pass, 7.15% of logic area, lowest of 279 bins 6.02%
-Spares               Pass, 675 cells in 45 groups (1.78% of placed cells), every input tied, farthest logic
+Decap                Pass, 7.15% of logic area, lowest of 280 bins 5.65%
+Spares               Pass, 675 cells in 45 groups (1.79% of placed cells), every input tied, farthest logic
                      cell 238 um from a group
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
@@ -149,12 +149,12 @@ IR drop              Pass, see below
 ========== ======== ================= ================= =====================================================
 Workload   Power    VDD drop          VSS drop          Worst place
 ========== ======== ================= ================= =====================================================
-Sustained  17.38 mW 0.211%            0.254%
-BIST       66.50 mW 6.71 mV (0.559%)  7.27 mV (0.606%)  VDD at (1343, 1932) um, VSS at (1337, 1958) um
+Sustained  17.38 mW 0.213%            0.242%
+BIST       66.35 mW 5.92 mV (0.494%)  7.36 mV (0.613%)  VDD at (1284, 1486) um, VSS at (1337, 1966) um
 ========== ======== ================= ================= =====================================================
 
 BIST is the peak, at 3.8 times the sustained workload's power. The sign-off command's own IR check, fed at the
-same four points per supply with the bench's BIST window, read 0.42% on VDD and 0.55% on VSS on the same layout.
+same four points per supply with the bench's BIST window, read 0.39% on VDD and 0.50% on VSS on the same layout.
 
 The self-test fails every script on its bad input in ``tests/cases/``.
 

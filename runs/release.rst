@@ -537,3 +537,71 @@ Trial rel-7b (5d757dd) added a move of leaf clock buffers that sit far from thei
 port skew read 1.232 ns on rel-7's repaired database. It was stopped in its re-route once rel-7's sign-off showed
 that port skew passes (the command's own figure on gate-2 was 0.06 ns below the own measure), and 697e228 takes the
 move back out.
+
+rel-8
+-----
+
+The flow of a799422 by ``make gds`` in a checkout of its own from rel-7's route stage (equal in content), 6 threads
+for the back end, then ``make signoff SIGNOFF_FLAGS=--record THREADS=7``. Against rel-7 it changes one step of the
+func-mode repair: the output pad's driver that a flip-flop feeds moves beside the flip-flop, and the pad's new
+``sg13g2_buf_16`` beside it. The move is made just before the final legalization, since timing commands stop on a
+moved cell's parasitics (EST-0104). Flow::
+
+    ECO: 1 output pads given a large driver
+    ECO: 247 long nets buffered
+    Shift hold: 38 hold buffers added after the functional repair
+    ECO: 5 cells added or resized on the global routes
+    [INFO ANT-0002] Found 153 net violations.      (first re-route; 11, 1 and 0 after the next three rounds)
+    Slack: repaired slow setup worst -0.491 ns, total -5.227 ns, 27 endpoints   (scan-enable pins, see rel-7)
+    Slack: repaired fast hold worst 0.028 ns, total 0.000 ns, 0 endpoints
+    Finish: logic      37662 cells,    671616 um2
+    check_decap: 280 bins hold logic, 0 below 5%, lowest 5.65%
+
+The SPI output register now drives 37 fF in place of 91, and the path reads +0.315 ns at sign-off where rel-7 read
+-0.004 (shift, slow corner; fanout, capacitance in fF, slew, delay, time)::
+
+    rel-7  2   91.1015    0.5799    0.7366   24.5498 ^ spi_miso_core$_DFF_NN0_/Q (sg13g2_sdfrbpq_1)
+           1   18.5576    0.0809    0.3769   24.9267 ^ place14174/X (sg13g2_buf_4)
+           1  197.0001    0.0819    0.1521   25.0788 ^ pad_driver_020475/X (sg13g2_buf_16)
+    rel-8  2   37.4586    0.2499    0.4967   24.3172 ^ spi_miso_core$_DFF_NN0_/Q (sg13g2_sdfrbpq_1)
+           1   20.3249    0.0661    0.2624   24.5797 ^ place14174/X (sg13g2_buf_4)
+           1  221.6634    0.0876    0.1455   24.7252 ^ pad_driver_020475/X (sg13g2_buf_16)
+
+Sign-off::
+
+    PASS  design, size, structure, equiv, placement, antenna, crossings (14 of 14), bench (17 of 17), parasitics,
+          electrical (28 of 28), slack (57 of 57), corners, grid, constrained, exceptions, sdc, power, coverage,
+          gatesim (24 of 24), macros, ir, mutants, rtl, goals
+    FAIL  clocks       pending/*: nothing fails under the pending row hornpipe:clocks: remove the row
+                       (port_skew/shift/slow_1p08V_125C/clk_core: 1.1523 ns (at most 1.2),
+                       u_core.bist_bank0_dout[35]$_DFF_P_/CLK at 3.963, mean 2.811; 0 of 5211 port registers over)
+    OPEN  routing      top_layer: 51 nets above Metal5 (the bond-pad ports; tool row)
+    PASS  lvs          26 of 26 items passed, 2367 s
+    PASS  drc          3 of 3 items passed, 5980 s
+    SIGNOFF FAIL hornpipe (not signed off): 26 passed; failed: clocks; open: routing
+    figures: ... power_mw=98.225 period_ns=10 setup_slack_ns=0.27689 hold_slack_ns=0.02151 ...
+
+The own checks (``make own-checks``, run on this build while the command ran, and again by ``make signoff`` after
+it) all pass: scan shift through all 16 chains, the X check on both netlists, the full BIST on the final netlist
+(done and pass after 71,692 cycles, latencies 3.5 and 5.5 cycles), die size (53.30%), decap (7.15%, lowest bin
+5.65%), spares (675 cells, 1.79%, farthest logic cell 238 um), signal layers, TopMetal2 spacing and IR drop (BIST
+0.494% on VDD and 0.613% on VSS at 66.35 mW; sustained workload 0.213% and 0.242% at 17.38 mW). ``make views`` ran
+on this database and wrote every view; its own timing of the views in func mode reads setup +0.190 ns at the slow
+corner and hold +0.028 ns at the fast one.
+
+The only failures are the stale clocks row, under which nothing fails (port skew passes in every mode), and the
+routing tool row. c285563 removes the clocks row, and rel-8s runs the command again on the same build from that
+commit (``--out`` of its own, ``--record``). Before its DRC had ended, every other check had reported as on
+rel-8, with clocks now passing (27 of 27 items) and routing open on the tool row alone.
+
+================================ =================== =================== ===================
+Figure                           rel-6 (8946c5e)     rel-7 (a6dc37b)     rel-8 (a799422)
+================================ =================== =================== ===================
+Setup, worst, every mode         +0.130 ns           -0.004 ns           +0.277 ns
+Shift-mode SPI output setup      +0.344 ns           -0.004 ns           +0.315 ns
+Hold, worst, every mode          +0.062 ns           +0.008 ns           +0.022 ns
+Port skew in shift               1.486 ns            1.170 ns              1.152 ns
+Capacitance, pins over           0                   0                   0
+Logic cells, area                37,906, 675,303 um2 37,661, 671,593 um2 37,662, 671,616 um2
+Decap, lowest bin                7.15%, 6.02%        7.15%, 5.65%        7.15%, 5.65%
+================================ =================== =================== ===================

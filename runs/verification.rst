@@ -179,3 +179,9 @@ ci-12
 
 ``.ci/run`` in a fresh clone of abdd285, the commit that records rel-6, with HOME set to an empty folder and the
 machine free: exit 0 after 442 s.
+
+ci-13
+-----
+
+``.ci/run`` in a fresh clone of a799422, the commit of rel-8, with HOME set to an empty folder and every variable
+but the tool paths cleared, held to seven cores beside rel-8's sign-off run: exit 0 after 656 s.

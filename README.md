@@ -8,7 +8,7 @@ macros inside a ring of 63 pads.
 
 ![Routed design](runs/final.png)
 
-*Routed design, run rel-6 (commit 8946c5e), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
+*Routed design, run rel-8 (commit a799422), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
 vault 0 dark blue, vault 1 light blue, upstream receiver green, downstream receiver and FIFO logic amber, merge
 purple, pads grey, fill and decap grey.*
 
@@ -16,80 +16,85 @@ purple, pads grey, fill and decap grey.*
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
-latest full run is the release run rel-6 (8946c5e), whose repair after routing buffers long routed nets and adds
-spare groups. On rel-6 setup, hold, slew and capacitance are met in every mode at every corner, DRC is clean with
-pads, seal ring and fill, and LVS and antennas pass. One target is open, port skew in shift, and one routing item
-stays on a row of its own as a fault of the command. Every miss is listed with its figure in `signoff/pending`.
-The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test,
-and the one made since (an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL
-freeze.
+latest full run is the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its
+registers, and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full
+re-route with a slew and capacitance repair on the global routes. On rel-8 every target that the command measures is
+met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
+check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. rel-8's
+verdict was SIGNOFF FAIL only because the clocks row that rel-6 needed was still in `signoff/pending` and nothing
+failed under it. The row is now removed. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from
+a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is listed
+in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
 - The specification, the protocol models (both pass), the RTL of every unit at full size, and the testbench's
   twelve runs, with coverage (99.3% of lines, 98.2% of branches) and mutants (26 of 30, 19 of 20 in control logic).
-- On rel-6: setup (+0.130 ns) and hold (+0.062 ns) in func, shift and bist at the slow, typical and fast corners,
-  slew and capacitance on every pin, equivalence, gate-level simulation of every run, structure, size, placement,
-  macros, the power grid, static IR drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC
-  checks, exceptions, crossings, clock slew, every port budget, and port skew in func and bist.
-- On rel-6, every one of the project's own checks: scan shift through all 16 chains, the four-state reset check,
+- On rel-8: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
+  corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
+  equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
+  drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
+- On rel-8, every one of the project's own checks: scan shift through all 16 chains, the four-state reset check,
   the full BIST and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing,
   and IR drop of both workloads.
-- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-6 database.
+- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database.
 
-Open, with the cause of each (details in `runs/release.rst` and `runs/backend-trial.rst`):
+Open, with the cause of each (details in `runs/release.rst`):
 
-- Port skew in shift, 1.486 ns against 1.2 on 4 registers of vault 0's bank capture: their clock gate is placed
-  across the write data queue row from them, so the gated branch detours round the macro. Moving every clock gate
-  beside its registers (trial gate-2) passed port skew in sign-off, but missed shift-mode output setup by 0.113 ns
-  and shift-mode hold by 0.018 ns, and left one repair buffer 12% over its capacitance limit, so rel-6 keeps the
-  gates where the placer put them.
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-6); it is listed as a fault of the command, with `scripts/check_signal_layers.tcl`
-  standing in.
+  design, tried again on rel-7 and rel-8); it is listed as a fault of the command, with
+  `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
+  SIGNOFF OPEN, not SIGNOFF PASS.
+- No full run has been made yet on a commit without the stale clocks row, so the SIGNOFF OPEN verdict that rel-8's
+  items imply has not been printed by the command.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded (R26); the host retries by time-out.
+- Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
+  measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
+  scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
+- The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
+  `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
-`runs/signoff.csv` holds the figures that rel-6 wrote with `--record`, so the command's `record` check compares
+`runs/signoff.csv` holds the figures that rel-8 wrote with `--record`, so the command's `record` check compares
 later full runs with them.
 
 ## Targets and results
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
-limits in `signoff/hornpipe.limits.toml` and the plan. rel-6 is the release run of 8946c5e (`runs/release.rst`);
-rel-1 and rel-1f are earlier runs named where a figure was not measured again, and gate-2 and the CI runs are
-recorded in `runs/backend-trial.rst` and `runs/verification.rst`.
+limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422 and rel-8s the
+command's run on the same build from c285563 (`runs/release.rst`); rel-1 and rel-1f are earlier runs named where a
+figure was not measured again, and the CI runs are recorded in `runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 8946c5e, rel-6 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 8946c5e, rel-6 |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 8946c5e, rel-6 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | 8946c5e, rel-6 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 8946c5e, rel-6 |
-| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | 8946c5e, rel-6; e9c3fcb, rel-1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | 8946c5e, rel-6; 533f542, rel-1f |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | a799422, rel-8 |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | a799422, rel-8 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | a799422, rel-8 |
+| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | a799422, rel-8; e9c3fcb, rel-1 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | a799422, rel-8; 533f542, rel-1f |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
-| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,906 logic cells after the tree, repair and spares | met | 8946c5e, rel-6 |
-| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 8946c5e, rel-6 |
-| Setup, all modes, slow corner, extracted | no miss | +0.130 ns | met | 8946c5e, rel-6 |
-| Hold, all modes, slow and fast corners | no miss | +0.062 ns | met | 8946c5e, rel-6 |
-| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in func and bist; 1.486 ns in shift on 4 registers (met on trial gate-2, which missed shift timing) | open | 8946c5e, rel-6; da37617, gate-2 |
-| Slew and capacitance | Liberty limits | met on every pin | met | 8946c5e, rel-6 |
-| Clock slew | 150 ps | met | met | 8946c5e, rel-6 |
-| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 8946c5e, rel-6 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | 8946c5e, rel-6 |
-| Antenna | clean | no net over the rule | met | 8946c5e, rel-6 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.559% VDD and 0.606% VSS (BIST, the peak), 0.211% and 0.254% (sustained workload) | met | 8946c5e, rel-6 |
-| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 6.02% | met | 8946c5e, rel-6 |
-| Spares | about 1.5%, a group within 250 um of any logic | 1.78% (675 cells in 45 groups), farthest logic cell 238 um | met | 8946c5e, rel-6 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 8946c5e, rel-6 |
-| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 8946c5e, rel-6 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 8946c5e, rel-6 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 8946c5e, rel-6 |
-| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 8946c5e, rel-6 |
-| DRC | clean, no waiver | clean on every deck | met | 8946c5e, rel-6 |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8946c5e, rel-6 |
+| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8 |
+| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | a799422, rel-8 |
+| Setup, all modes, slow corner, extracted | no miss | +0.277 ns (shift-mode SPI output +0.315 ns) | met | a799422, rel-8 |
+| Hold, all modes, slow and fast corners | no miss | +0.022 ns (shift, fast corner) | met | a799422, rel-8 |
+| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in every mode; 1.152 ns in shift at the slow corner | met | a799422, rel-8 |
+| Slew and capacitance | Liberty limits | met on every pin | met | a799422, rel-8 |
+| Clock slew | 150 ps | met | met | a799422, rel-8 |
+| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | a799422, rel-8 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | a799422, rel-8 |
+| Antenna | clean | no net over the rule | met | a799422, rel-8 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload) | met | a799422, rel-8 |
+| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | a799422, rel-8 |
+| Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | a799422, rel-8 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | a799422, rel-8 |
+| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | a799422, rel-8 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | a799422, rel-8 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | a799422, rel-8 |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
+| DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: clocks open, one routing item on a tool row; electrical failed only on its stale pending row, now removed | open | 8946c5e, rel-6 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 22 s, exit 0, with the machine free; 29 min 53 s, exit 0, held to one core | met | abdd285, ci-12; da37617, ci-11 |
 
