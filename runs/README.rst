@@ -62,7 +62,7 @@ rel-7           a6dc37b   full sign-off      -0.004           -0.004    +0.008  
 rel-7b          5d757dd   re-route (stopped) --               --        --      --       not run  --     --
 rel-8           a799422   full sign-off      +0.277           0         +0.022  0        0        37,662 671,616
 ci-13           a799422   placement (CI)     --               --        --      --       not run  --     --
-rel-8s          c285563   sign-off (rerun)   +0.277           0         +0.022  0        running  37,662 671,616
+rel-8s          c285563   sign-off (rerun)   +0.277           0         +0.022  0        0        37,662 671,616
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and

@@ -591,8 +591,17 @@ corner and hold +0.028 ns at the fast one.
 
 The only failures are the stale clocks row, under which nothing fails (port skew passes in every mode), and the
 routing tool row. c285563 removes the clocks row, and rel-8s runs the command again on the same build from that
-commit (``--out`` of its own, ``--record``). Before its DRC had ended, every other check had reported as on
-rel-8, with clocks now passing (27 of 27 items) and routing open on the tool row alone.
+commit (``--out`` of its own, ``--record``), beside rel-8's own checks::
+
+    PASS  clocks       27 of 27 items passed, 792 s
+    OPEN  routing      5 of 6 items passed, 831 s      (top_layer, the tool row)
+    PASS  lvs          26 of 26 items passed, 2397 s
+    PASS  drc          3 of 3 items passed, 6272 s
+    SIGNOFF OPEN hornpipe (not signed off): 27 passed; open: routing
+    figures: ... power_mw=98.225 period_ns=10 setup_slack_ns=0.27689 hold_slack_ns=0.02151 ...
+
+Every other check gave rel-8's result again. SIGNOFF OPEN is the best verdict that the command can give while its
+routing check counts the bond-pad ports, so the design is still not signed off.
 
 ================================ =================== =================== ===================
 Figure                           rel-6 (8946c5e)     rel-7 (a6dc37b)     rel-8 (a799422)

@@ -22,7 +22,8 @@ re-route with a slew and capacitance repair on the global routes. On rel-8 every
 met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
 check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. rel-8's
 verdict was SIGNOFF FAIL only because the clocks row that rel-6 needed was still in `signoff/pending` and nothing
-failed under it. The row is now removed. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from
+failed under it. With the row removed (c285563), the command's run rel-8s on the same build gave SIGNOFF OPEN,
+with routing open on the tool row alone. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from
 a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is listed
 in `doc/plan.rst`, section RTL freeze.
 
@@ -45,8 +46,6 @@ Open, with the cause of each (details in `runs/release.rst`):
   design, tried again on rel-7 and rel-8); it is listed as a fault of the command, with
   `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
-- No full run has been made yet on a commit without the stale clocks row, so the SIGNOFF OPEN verdict that rel-8's
-  items imply has not been printed by the command.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded (R26); the host retries by time-out.
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
@@ -95,8 +94,8 @@ figure was not measured again, and the CI runs are recorded in `runs/verificatio
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
 | DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: clocks open, one routing item on a tool row; electrical failed only on its stale pending row, now removed | open | 8946c5e, rel-6 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 22 s, exit 0, with the machine free; 29 min 53 s, exit 0, held to one core | met | abdd285, ci-12; da37617, ci-11 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, routing open on its tool row alone (rel-8 gave SIGNOFF FAIL only on the stale clocks row, now removed) | open | c285563, rel-8s; a799422, rel-8 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 56 s, exit 0, on seven cores beside a sign-off run; 7 min 22 s with the machine free; 29 min 53 s held to one core | met | a799422, ci-13; abdd285, ci-12; da37617, ci-11 |
 
 ## Using the repository
 
