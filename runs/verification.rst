@@ -185,3 +185,9 @@ ci-13
 
 ``.ci/run`` in a fresh clone of a799422, the commit of rel-8, with HOME set to an empty folder and every variable
 but the tool paths cleared, held to seven cores beside rel-8's sign-off run: exit 0 after 656 s.
+
+ci-14
+-----
+
+``.ci/run`` in a fresh clone of 5e58309, the commit that records rel-8s, with HOME set to an empty folder and the
+machine free: exit 0 after 441 s.

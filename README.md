@@ -95,7 +95,7 @@ figure was not measured again, and the CI runs are recorded in `runs/verificatio
 | DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, routing open on its tool row alone (rel-8 gave SIGNOFF FAIL only on the stale clocks row, now removed) | open | c285563, rel-8s; a799422, rel-8 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 10 min 56 s, exit 0, on seven cores beside a sign-off run; 7 min 22 s with the machine free; 29 min 53 s held to one core | met | a799422, ci-13; abdd285, ci-12; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 21 s, exit 0, with the machine free; 10 min 56 s on seven cores beside a sign-off run; 29 min 53 s held to one core | met | 5e58309, ci-14; a799422, ci-13; da37617, ci-11 |
 
 ## Using the repository
 
