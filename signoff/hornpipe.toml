@@ -124,3 +124,9 @@ scheme = "other"
 from = ["us_rx_data", "ds_rx_data"]
 to = ["u_core.u_us_rx.beat_data", "u_core.fifo_data"]
 reason = "link data is source-synchronous and timed against its own clock's input delay; the timer counts these inputs asynchronous only because of the bound on the scan input paths into the chain heads' SCD pins"
+
+# Faults forced on the macros' read data during BIST, from probes bound into the kit's macro models
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/spi_host.sv", "tb/sram_1p_fault.sv", "tb/sram_2p_fault.sv", "tb/bist_fault_tb.sv"]
+plusargs = ["+fault=stuck", "+fault=short"]

@@ -1381,7 +1381,25 @@ module hornpipe_tb;
         int beats[3] = '{0, 5, 15};
         int offsets[5] = '{0, 4, 8, 16, 40};
         int late[3] = '{8, 30, 60};
+        realtime start;
+        realtime granted;
         bring_up(1'b1);
+
+        // With no traffic since the first link start, the chip's returned count is the same after the restart, and
+        // only the rule that the first tail after a link start is due sends it
+        progress("bench end reset on an idle link");
+        for (int downstream = 1; downstream >= 0; downstream--) begin
+            start = $realtime;
+            reset_bench_end(1'(downstream));
+            wait_up(1'b1, 1500);
+            granted = downstream ? u_neighbour.port.first_credit_time : u_host.port.first_credit_time;
+            progress($sformatf("%s: credits granted %0.0f cycles after its reset", end_name(1'(downstream)),
+                               in_cycles(granted - start)));
+            if (granted == 0 || in_cycles(granted - start) > START_CYCLES)
+                fail($sformatf("credits not granted within %0d cycles of the %s's reset", START_CYCLES,
+                               end_name(1'(downstream))));
+        end
+
         start_background_traffic();
         u_host.port.drops_allowed = 1'b1;
         u_neighbour.port.drops_allowed = 1'b1;
