@@ -191,3 +191,37 @@ ci-14
 
 ``.ci/run`` in a fresh clone of 5e58309, the commit that records rel-8s, with HOME set to an empty folder and the
 machine free: exit 0 after 441 s.
+
+mutants-3
+---------
+
+``signoff run signoff/hornpipe.toml --only lock,design,bench,coverage,mutants -j 4`` on 66266d4, which adds a BIST
+fault bench (``tb/bist_fault_tb.sv``, two runs) and a credit bound to the ``stale_init`` run::
+
+    PASS  bench        17 of 17 items passed, 233 s
+    PASS  coverage     3 of 3 items passed, 235 s
+    PASS  mutants      2 of 2 items passed, 434 s
+    figures: ... rtl_simulation_s=11.086 lines_percent=99.412 branches_percent=98.381 mutants_percent=90
+             control_mutants_percent=95
+
+The earlier reasoning on the BIST_FAIL decode survivor was wrong. A faulty macro is the input that BIST exists for,
+and no bench had ever made BIST fail. The fault bench binds a probe into each of the kit's two macro models, which
+stand under the same names in the RTL and in the flat netlist that the mutants are drawn in. The probe forces one
+read data bit of the selected macro stuck, and the bench checks after a one-background BIST that done is set, pass
+is clear and BIST_FAIL holds exactly that macro's bit, for all ten macros in turn. A short between bits 4 and 5 of
+vault 1 bank 1 must pass with one background (all zeros and all ones) and fail with two (0x5555... separates them).
+The mutant is now caught: 27 of 30 over all modules and 19 of 20 in control logic. By the design's own bench alone,
+which is what binds at a release, the figures stay 26 of 30 and 19 of 20. The fault bench is run by
+``make bench`` too; it is not part of the netlist simulations, because the command runs only the design's own bench
+there.
+
+The new check in ``stale_init`` resets each bench end while the link has carried nothing since its start, so the
+chip's returned count is the same before and after the restart and only the rule that the first tail after a link
+start is due sends the credits. On the RTL they come 324 cycles (neighbour) and 321 cycles (host) after the reset,
+within the 444-cycle bound of the link start. With that rule removed from ``link_tx`` by hand on a copy of the RTL,
+they came after about 1,300 cycles and the check failed; the chain_end and resets runs of the earlier bench had
+failed on the same copy too, so the check sharpens a case that was already caught. It does not catch survivor 91:
+that mutant changes only when ``returned_sent_q`` is loaded while ``fresh_q`` is set, and while ``fresh_q`` is set
+a NULL is due whatever ``returned_sent_q`` holds, and the next tail overwrites it. The other three survivors
+(word 3 load of a response slot, reset of the published pointer's second synchronizer stage, the FIFO macro's
+BIST write clock inverted) stand as described under signoff-tbmut.

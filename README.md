@@ -29,8 +29,10 @@ in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
-- The specification, the protocol models (both pass), the RTL of every unit at full size, and the testbench's
-  twelve runs, with coverage (99.3% of lines, 98.2% of branches) and mutants (26 of 30, 19 of 20 in control logic).
+- The specification, the protocol models (both pass), the RTL of every unit at full size, the testbench's twelve
+  runs and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
+  19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
+  release).
 - On rel-8: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
   corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
@@ -61,18 +63,19 @@ later full runs with them.
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422 and rel-8s the
-command's run on the same build from c285563 (`runs/release.rst`); rel-1 and rel-1f are earlier runs named where a
-figure was not measured again, and the CI runs are recorded in `runs/verification.rst`.
+command's run on the same build from c285563 (`runs/release.rst`). mutants-3 is the command's bench, coverage
+and mutants run on 66266d4, which adds the BIST fault bench; it and the CI runs are recorded in
+`runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | a799422, rel-8 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items) | met | a799422, rel-8 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 66266d4, mutants-3 |
 | Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | a799422, rel-8 |
-| Line and branch coverage | 90% | passes; 99.3% of lines and 98.2% of branches as measured on rel-1 | met | a799422, rel-8; e9c3fcb, rel-1 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | passes; 26 of 30 / 19 of 20 on rel-1f | met | a799422, rel-8; 533f542, rel-1f |
+| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 66266d4, mutants-3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 66266d4, mutants-3 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | a799422, rel-8 |
