@@ -614,3 +614,47 @@ Capacitance, pins over           0                   0                   0
 Logic cells, area                37,906, 675,303 um2 37,661, 671,593 um2 37,662, 671,616 um2
 Decap, lowest bin                7.15%, 6.02%        7.15%, 5.65%        7.15%, 5.65%
 ================================ =================== =================== ===================
+
+repro-1
+-------
+
+``make gds BUILD=build BACKEND_CPUS=6-11`` in a fresh clone of 1309a35 with an empty build folder, from synthesis
+on. Its RTL, constraints and flow equal those of a799422, whose release run rel-8 had taken its stages up to routing
+from earlier builds equal in content. The whole chain took 149 min 27 s. Every stage database is the same, byte
+for byte, as rel-8's: the synthesized netlist, the placed database, the clock tree, hold, route, both repair
+sessions before the re-route, the repaired database and the final database and DEF. The streamed GDS differs only
+in its time stamps; KLayout's ``strmcmp`` finds no difference in its layers, cells or shapes (and reports missing
+fill layers when given the GDS before fill, as a check that it compares). ``make own-checks`` on this build
+(92f3896, 17 min) passed every check with rel-8's figures: 16 chains shifted, the X check on both netlists, the full
+BIST after 71,692 cycles, latencies 3.5 and 5.5 cycles, utilization 53.30%, decap 7.15% (lowest bin 5.65%), 675
+spares (1.79%, farthest logic cell 238 um), signal layers, TopMetal2 spacing, and IR drop of 0.494% and 0.613% for
+BIST at 66.35 mW and 0.213% and 0.242% for the sustained workload at 17.38 mW.
+
+So a clean ``make`` of the committed files rebuilds rel-8's layout, and the command's run on rel-8's build stands
+for it.
+
+rel-9
+-----
+
+``signoff run signoff/hornpipe.toml -D build=<rel-8's build> -j 7`` from 92f3896, which adds the BIST fault bench
+and the credit bound in ``stale_init`` (``runs/verification.rst``, mutants-3) and changes nothing that the layout is
+built from. It is the command's full run on the layout that repro-1 rebuilt::
+
+    PASS  bench        17 of 17 items passed, 773 s
+    PASS  slack        57 of 57 items passed, 775 s
+    PASS  clocks       27 of 27 items passed, 886 s
+    PASS  coverage     3 of 3 items passed, 1291 s
+    PASS  gatesim      24 of 24 items passed, 1295 s
+    PASS  ir           2 of 2 items passed, 1476 s
+    PASS  mutants      2 of 2 items passed, 1610 s
+    OPEN  routing      5 of 6 items passed, 622 s
+            fail top_layer: 51 nets above Metal5: bist_mode on TopMetal2 at 2300.000 141.500 um, ...
+    PASS  lvs          26 of 26 items passed, 2263 s
+    PASS  drc          3 of 3 items passed, 6054 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN hornpipe (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=98.225 period_ns=10 setup_slack_ns=0.27689 hold_slack_ns=0.02151 ...
+
+Every check but routing passes, with rel-8's figures. The routing check was also run alone on the same build before
+the full run (``--only routing``, 252 s) and gave the same ``top_layer`` item: signoff 1.6d still counts the 51
+bond-pad ports, so the tool row stays and the design is still not signed off.

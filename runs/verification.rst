@@ -225,3 +225,11 @@ that mutant changes only when ``returned_sent_q`` is loaded while ``fresh_q`` is
 a NULL is due whatever ``returned_sent_q`` holds, and the next tail overwrites it. The other three survivors
 (word 3 load of a response slot, reset of the published pointer's second synchronizer stage, the FIFO macro's
 BIST write clock inverted) stand as described under signoff-tbmut.
+
+ci-15
+-----
+
+``.ci/run`` in a fresh clone of 92f3896, the commit that records mutants-3, with HOME set to an empty folder, held
+to eight cores beside rel-9's DRC: exit 0 after 590 s. Bench (17 of 17 items), coverage and mutants pass with the
+BIST fault bench, the flow ran through detailed placement, the floorplan and scan check passed every item and
+``signoff run --early`` passed.

@@ -16,16 +16,16 @@ purple, pads grey, fill and decap grey.*
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
-latest full run is the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its
+layout is that of the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its
 registers, and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full
-re-route with a slew and capacitance repair on the global routes. On rel-8 every target that the command measures is
-met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
-check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. rel-8's
-verdict was SIGNOFF FAIL only because the clocks row that rel-6 needed was still in `signoff/pending` and nothing
-failed under it. With the row removed (c285563), the command's run rel-8s on the same build gave SIGNOFF OPEN,
-with routing open on the tool row alone. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason from
-a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is listed
-in `doc/plan.rst`, section RTL freeze.
+re-route with a slew and capacitance repair on the global routes. A clean `make gds` of the committed files
+(repro-1) rebuilds that layout exactly: every stage database is the same byte for byte, and the GDS differs only in
+its time stamps. The latest full run of the command, rel-9 on 92f3896, judged that layout with the current
+testbenches and gave SIGNOFF OPEN: every target that the command measures is met, in every mode at every corner,
+and DRC, LVS and antennas pass. The one item that is not passed is the routing check's `top_layer` item, which
+stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL
+change after that needs a reason from a report, a review or a failing test, and the one made since (an assertion,
+with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
@@ -33,19 +33,19 @@ Closed:
   runs and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
   19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
   release).
-- On rel-8: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
+- On rel-9 (rel-8's layout): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
   corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
   drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
-- On rel-8, every one of the project's own checks: scan shift through all 16 chains, the four-state reset check,
-  the full BIST and both latencies on the final netlist, die size, decap, spares, signal layers, TopMetal2 spacing,
-  and IR drop of both workloads.
+- On rel-8, and again on repro-1's clean build, every one of the project's own checks: scan shift through all 16
+  chains, the four-state reset check, the full BIST and both latencies on the final netlist, die size, decap,
+  spares, signal layers, TopMetal2 spacing, and IR drop of both workloads.
 - `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database.
 
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 and rel-8); it is listed as a fault of the command, with
+  design, tried again on rel-7, rel-8 and rel-9); it is listed as a fault of the command, with
   `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
@@ -62,8 +62,8 @@ later full runs with them.
 ## Targets and results
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
-limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422 and rel-8s the
-command's run on the same build from c285563 (`runs/release.rst`). mutants-3 is the command's bench, coverage
+limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
+rebuild of its layout and rel-9 the command's full run on that layout from 92f3896 (`runs/release.rst`). mutants-3 is the command's bench, coverage
 and mutants run on 66266d4, which adds the BIST fault bench; it and the CI runs are recorded in
 `runs/verification.rst`.
 
@@ -97,8 +97,9 @@ and mutants run on 66266d4, which adds the BIST fault bench; it and the CI runs 
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
 | DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, routing open on its tool row alone (rel-8 gave SIGNOFF FAIL only on the stale clocks row, now removed) | open | c285563, rel-8s; a799422, rel-8 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 21 s, exit 0, with the machine free; 10 min 56 s on seven cores beside a sign-off run; 29 min 53 s held to one core | met | 5e58309, ci-14; a799422, ci-13; da37617, ci-11 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, routing open on its tool row alone | open | 92f3896, rel-9 |
+| Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 50 s, exit 0, on eight cores beside a sign-off run; 7 min 21 s with the machine free; 29 min 53 s held to one core | met | 92f3896, ci-15; 5e58309, ci-14; da37617, ci-11 |
 
 ## Using the repository
 
