@@ -233,3 +233,10 @@ ci-15
 to eight cores beside rel-9's DRC: exit 0 after 590 s. Bench (17 of 17 items), coverage and mutants pass with the
 BIST fault bench, the flow ran through detailed placement, the floorplan and scan check passed every item and
 ``signoff run --early`` passed.
+
+ci-16
+-----
+
+``.ci/run`` in a fresh clone of 5880045, the commit that records repro-1 and rel-9, with HOME set to an empty folder
+and the machine free: exit 0 after 476 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
+through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.

@@ -99,7 +99,7 @@ and mutants run on 66266d4, which adds the BIST fault bench; it and the CI runs 
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, routing open on its tool row alone | open | 92f3896, rel-9 |
 | Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 9 min 50 s, exit 0, on eight cores beside a sign-off run; 7 min 21 s with the machine free; 29 min 53 s held to one core | met | 92f3896, ci-15; 5e58309, ci-14; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 9 min 50 s on eight cores beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 92f3896, ci-15; da37617, ci-11 |
 
 ## Using the repository
 
