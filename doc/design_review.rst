@@ -236,5 +236,6 @@ columns.
      - A bit error turns a NULL or INIT header into a foreign request. Its uncharged words wait in the upstream
        receiver's buffer until they are forwarded, and a good packet can be dropped for overflow meanwhile.
      - minor
-     - None yet. The charged-count rule returns the credits and the host retries by time-out.
-     - Found by a random credit bench of the upstream receiver; not in the models or the testbench.
+     - None. The overflowing packet is dropped and counted, the charged-count rule returns its credits, and the host
+       retries by time-out (*Hornpipe-AMB interface*, section Credits).
+     - test=credits (host NULL misread as a foreign READ behind a held neighbour); not in the models.

@@ -143,6 +143,11 @@ a corrupted packet can hold words that the sender never charged. On each good ta
 every word that was charged but is not buffered, dropped packets included, is returned by the next good tail or
 NULL. NULL and INIT are never written to a buffer.
 
+A bit error can turn a NULL or INIT header into a foreign request. Its words were never charged, yet they wait in the
+upstream receiver's buffer until they are forwarded, so a packet sent on the last credits can find the buffer full
+meanwhile. That packet is dropped and counted, its words come back by the comparison above, and the corrupted request
+fails its CRC at the next hop. The host must repeat a request that gets no response within its time-out.
+
 A transmitter that has nothing to send, or whose next packet waits for credits, sends a NULL:
 
 - once ``returned`` has changed since it was last sent and 32 cycles have passed with nothing sent, or

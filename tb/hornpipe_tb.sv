@@ -910,6 +910,59 @@ module hornpipe_tb;
         expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, "misread NULL upstream");
     endtask
 
+    // The host's NULL misread as a foreign READ behind a held neighbour. Its two words wait in the chip's buffer
+    // although the host never charged them, so a write sent on the host's last four credits overflows the buffer.
+    // The write must be dropped and counted, the READ must fail its CRC at the neighbour, and the credits of both
+    // must come back once traffic stops.
+    task automatic misread_null_foreign();
+        packet_t lost;
+        packet_t retry;
+        bit neighbour_drops_allowed;
+        int neighbour_drops;
+        int abandoned;
+        progress("host NULL misread as a foreign READ, buffer 4 words short of full");
+        write_register(REG_US_DROPS, 16'd0);
+        abandoned = u_host.port.nulls_abandoned;
+        neighbour_drops = u_neighbour.port.drops;
+        neighbour_drops_allowed = u_neighbour.port.drops_allowed;
+        u_neighbour.port.drops_allowed = 1'b1;
+
+        // Fill the chip's buffer behind the held neighbour
+        u_neighbour.hold = 1'b1;
+        for (int n = 0; n < 4; n++) issue(make_request(CMD_WRITE, 3'(3 + n % 3), 1'b1, 1'(n), 10'(120 + 8 * n), 3'd4));
+        for (int i = 0; i < 1000 && u_host.port.tx_queue.size() > 0; i++) cycles(1);
+        cycles(150);
+        if (u_host.port.available() != US_BUFFER_WORDS - 12)
+            fail($sformatf("host holds %0d credits with 12 words waiting in the chip", u_host.port.available()));
+
+        // Misread NULL, then a 4-word write on the host's last credits
+        u_host.port.misread_next_tx_null = 8'h50;
+        u_host.port.send_null = 1'b1;
+        cycles(100);
+        lost = make_request(CMD_WRITE, CUBE, 1'b1, 1'b0, 10'd160, 3'd2);
+        issue_bad(lost);
+        wait_sent(lost.tag);
+        cycles(100);
+
+        // Release the neighbour and let both packets settle
+        u_neighbour.hold = 1'b0;
+        drain();
+        cycles(100);
+        expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, "write overflowing behind a misread NULL");
+        progress($sformatf("neighbour dropped %0d packets", u_neighbour.port.drops - neighbour_drops));
+        if (u_neighbour.port.drops - neighbour_drops != 1)
+            fail("the misread NULL did not reach the neighbour as one packet that fails its CRC");
+        u_neighbour.port.drops_allowed = neighbour_drops_allowed;
+        check_credits(1'b1);
+
+        // Retry the lost write as the host does after its time-out, and read it back
+        retry = lost;
+        retry.tag = board.allocate_tag();
+        issue(retry);
+        issue(make_request(CMD_READ, CUBE, 1'b1, 1'b0, 10'd160, 3'd2));
+        drain();
+    endtask
+
     // The neighbour's NULL misread as a 1-word READ_RESP while the FIFO has two or three words free
     task automatic misread_null_downstream();
         packet_t request;
@@ -1009,6 +1062,7 @@ module hornpipe_tb;
 
         misread_null_upstream(8'h52);
         misread_null_upstream(8'h9A);
+        misread_null_foreign();
         misread_null_downstream();
 
         progress("back-pressure from the neighbour");
