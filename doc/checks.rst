@@ -22,7 +22,7 @@ CHECK_SYNTH        ``build/flow/synth.v``                    X check on the synt
 CHECK_FLOORPLAN    ``build/flow/1_floorplan.odb``            Die size and starting utilization
 CHECK_STITCH_LOG   ``build/flow/6_scan_stitch.log``          Scan chain lengths, falling-edge counts, ends
 CHECK_ODB          ``build/flow/final/hornpipe.odb``         Final netlist and DEF, decap, spares, IR drop
-CHECK_GDS          ``build/flow/final/hornpipe.gds``         TopMetal2 spacing (the final DEF until it exists)
+CHECK_GDS          ``build/flow/final/hornpipe.gds``         TopMetal2 spacing (the final DEF until it exists), pad antennas
 CHECK_TIMEOUT      1800 s                                    Each OpenROAD and KLayout check
 ================== ========================================= ==========================================
 
@@ -71,13 +71,26 @@ Script                               Reads                                   Pas
 ``check_signal_layers.tcl``          The routed database                     Every wire of a signal or clock net lies on
                                                                              Metal1 to Metal5; the chip's ports, which are
                                                                              the bond pads on TopMetal2, are not wires
+``check_pad_antenna.py``              The GDS and the final DEF               No antenna marker of the kit's deck, with each
+                                                                             diode counted only on the layers that join it
+                                                                             to the net, lies inside an output pad
 ``check_ir.tcl``                     The routed database                     The static drop on VDD and on VSS stays within
                                                                              1.6% of 1.2 V for the sustained workload and
                                                                              for BIST, each at its own power
 ==================================== ======================================= ==============================================
 
 The sign-off command's own routing check counts the chip's ports on the bond pads as signal nets above Metal5, and
-it has no setting that exempts pad ports, so ``check_signal_layers.tcl`` stands in for that one item. The SDC sets no
+it has no setting that exempts pad ports, so ``check_signal_layers.tcl`` stands in for that one item.
+
+The command's antenna check reads the database, where the kit's LEF gives the inputs of ``sg13g2_IOPadOut30mA`` and
+``sg13g2_IOPadOut16mA`` no gate area, so it leaves the 21 nets into the output pads out and says so in a note.
+``check_pad_antenna.py`` covers them on the GDS, where the pads' own gates are drawn. It runs the kit's antenna deck
+from a copy that it writes into ``build/checks/pad_antenna/``, with one change: the kit's deck takes any diode on
+the whole net as protection, so a driver that only a higher metal joins still protects the lower layers, while the
+copy counts a diode only on the layers at which it is joined. The script checks that the GDS holds the DEF's output
+pads at the same places, and judges only the markers inside them. It prints the markers elsewhere too, since the
+command judges those nets. The deck takes about half an hour on the final GDS, so its time-out is
+``PAD_ANTENNA_TIMEOUT`` (3600 s) instead of ``CHECK_TIMEOUT``. The SDC sets no
 slew limit on clock paths, so no clock-slew script is needed; the command checks the clock slew itself.
 
 Utilization counts cells, taps and macros over the core area, with every flip-flop counted as its scan twin.
@@ -144,6 +157,8 @@ Spares               Pass, 675 cells in 45 groups (1.79% of placed cells), every
                      cell 238 um from a group
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
+Pad antennas         Pass, no marker inside the 21 output pads (run pads-1 on rel-8's GDS,
+                     ``runs/release.rst``)
 IR drop              Pass, see below
 ==================== ===================================================================================
 

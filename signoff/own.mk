@@ -8,6 +8,7 @@ CHECK_ODB ?= $(BUILD)/flow/final/hornpipe.odb
 CHECK_GDS ?= $(BUILD)/flow/final/hornpipe.gds
 CHECK_TIMEOUT ?= 1800
 CHECK_THREADS ?= 3
+PAD_ANTENNA_TIMEOUT ?= 3600
 export CHECK_THREADS
 OPENROAD_CHECK := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 KLAYOUT_PYTHON := timeout $(CHECK_TIMEOUT) $(or $(PYTHON_EXE),python3)
@@ -59,6 +60,9 @@ own-checks:
 	$(call own_check,signal_layers,CHECK_DB=$(CHECK_ODB) $(OPENROAD_CHECK) scripts/check_signal_layers.tcl)
 	$(call own_check,tm2_spacing,$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py \
 		$(if $(wildcard $(CHECK_GDS)),$(CHECK_GDS),$(CHECKS_DIR)/final/hornpipe.def))
+	$(call own_check,pad_antenna,PAD_ANTENNA_OUT=$(CHECKS_DIR)/pad_antenna PAD_ANTENNA_TIMEOUT=$(PAD_ANTENNA_TIMEOUT) \
+		timeout $$(($(PAD_ANTENNA_TIMEOUT) + 300)) $(or $(PYTHON_EXE),python3) scripts/check_pad_antenna.py $(CHECK_GDS) \
+		$(CHECKS_DIR)/final/hornpipe.def)
 	$(call own_check,power_activity,scripts/power_activity.sh $(CHECKS_DIR)/final/hornpipe.v)
 	$(call own_check,ir,CHECK_DB=$(CHECK_ODB) CHECK_VCD_WORKLOAD=$(CHECKS_DIR)/power/workload.vcd \
 		CHECK_VCD_BIST=$(CHECKS_DIR)/power/bist.vcd $(OPENROAD_CHECK) scripts/check_ir.tcl)
@@ -89,6 +93,9 @@ own-checks-selftest:
 		$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py tests/cases/tm2_close_straps.def,TopMetal2 spacing violations)
 	$(call expect_fail,ir,tests/cases/ir_unfed_grid.def,\
 		CHECK_DB=tests/cases/ir_unfed_grid.def $(OPENROAD_CHECK) scripts/check_ir.tcl,straps into the pad row)
+	$(call expect_fail,pad_antenna,tests/cases/pad_antenna_marker.lyrdb,\
+		PAD_ANTENNA_OUT=$(CHECKS_DIR)/selftest/pad_antenna PAD_ANTENNA_REPORT=tests/cases/pad_antenna_marker.lyrdb \
+		$(KLAYOUT_PYTHON) scripts/check_pad_antenna.py - tests/cases/pad_antenna_marker.def,inside output pads)
 	@if [ -f $(CHECKS_DIR)/selftest/failed ]; then \
 		echo "own-checks-selftest: FAIL: $$(tr '\n' ' ' < $(CHECKS_DIR)/selftest/failed)"; exit 1; fi
 	@echo "own-checks-selftest: PASS"
