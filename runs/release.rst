@@ -658,3 +658,49 @@ built from. It is the command's full run on the layout that repro-1 rebuilt::
 Every check but routing passes, with rel-8's figures. The routing check was also run alone on the same build before
 the full run (``--only routing``, 252 s) and gave the same ``top_layer`` item: signoff 1.6d still counts the 51
 bond-pad ports, so the tool row stays and the design is still not signed off.
+
+rel-10 and pads-1
+-----------------
+
+``signoff run signoff/hornpipe.toml -D build=<rel-8's build> -j 7`` from 45963f7, which adds the R26 case to the
+``credits`` run (``runs/verification.rst``, r26-case) and changes nothing that the layout is built from. The routing
+check had been run alone on the same build first (``--only routing``, 205 s), with the same result::
+
+    PASS  antenna      1 of 1 items passed, 194 s
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of sg13g2_IOPadOut30mA, sg13g2_IOPadOut16mA
+    OPEN  routing      5 of 6 items passed, 569 s
+            fail top_layer: 51 nets above Metal5: bist_mode on TopMetal2 at 2300.000 141.500 um, ...
+    PASS  slack        57 of 57 items passed, 611 s
+    PASS  bench        17 of 17 items passed, 677 s
+    PASS  gatesim      24 of 24 items passed, 881 s
+    PASS  coverage     3 of 3 items passed, 1170 s
+    PASS  mutants      2 of 2 items passed, 1365 s
+    PASS  lvs          26 of 26 items passed, 1938 s
+    PASS  drc          3 of 3 items passed, 5174 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN hornpipe (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=98.225 setup_slack_ns=0.27689 hold_slack_ns=0.02151 ...
+
+Every check but routing passes with rel-8's figures, the new case included in the netlist simulations. Coverage
+is 99.41% of lines and 98.38% of branches and the mutants 27 of 30 and 19 of 20, as in mutants-3. signoff 1.6d
+still counts the bond-pad ports, so the tool row stays.
+
+The antenna check's note had not been written down before. The kit's pad LEF gives the output pads' inputs no gate
+area, so the command's check, which reads the database, cannot judge the 21 nets into ``us_tx_*``, ``ds_tx_*`` and
+``spi_miso``. ``scripts/check_pad_antenna.py`` (c222f1d) now covers them on the GDS, where the pads' gates are
+drawn, with the kit's antenna deck changed to count a diode only on the layers that join it to the net. Its first
+run, pads-1, on rel-8's GDS took about 27 minutes::
+
+    check_pad_antenna: the GDS holds the same 21 output pads
+    check_pad_antenna: 12 markers in all, 0 inside output pads
+    check_pad_antenna: 12 markers outside the output pads, largest ratio 202.9 (Ant.b_Metal2 at 2387.18 1119.47 um)
+    check_pad_antenna: PASS
+
+No net into an output pad breaks the rule. The twelve markers outside the pads are one net, ``net18637``, from the
+hold buffer ``hold18637`` to the input of ``hold19494``, reported at both input gates of ``hold19494`` on each
+layer from Metal2 up. Its Metal1 and Metal2 reach 202.9 times the gate area before Metal3 joins the driver, against
+200 without a diode. The kit's deck passes it, since the driver's diffusion joins the net at a higher layer, and so
+does the command's antenna check. The net is left as it is and listed as a weakness: a repair would need a diode and
+a new route in an ECO on the released layout, followed by a full sign-off run.
+
+``make own-checks`` from c222f1d on the same build passed every check, the new one included, with rel-8's figures.

@@ -240,3 +240,37 @@ ci-16
 ``.ci/run`` in a fresh clone of 5880045, the commit that records repro-1 and rel-9, with HOME set to an empty folder
 and the machine free: exit 0 after 476 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
 through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+r26-case
+--------
+
+45963f7 adds one case to the ``credits`` run for the review row R26. The chip's upstream buffer is filled to four
+words short of full behind a held neighbour, a host NULL is turned into a foreign READ of 2 words, and the host then
+sends a 4-word write on its last four credits. The case expects the write to be dropped and counted, the READ to
+reach the neighbour and fail its CRC there, every credit to come back once traffic stops, and the write, sent again,
+to read back. ``make bench`` passed all 14 runs on the RTL::
+
+    [credits] host NULL misread as a foreign READ, buffer 4 words short of full
+    host: NULL header turned into READ cube 0 len 1 v0 b0 addr 0 tag 0
+    [credits] write overflowing behind a misread NULL: 1 drops counted, 1 injected, 0 NULLs cut short
+    [credits] neighbour dropped 1 packets
+
+On a copy of the RTL with the occupancy term taken out of ``us_rx``'s overflow test, so that the buffer's own fill
+level never drops a packet, the ``credits`` run failed in this case alone, while the two earlier cases of a misread
+NULL still passed::
+
+    ERROR 114035.0 ns [credits] WRITE_RESP cube 2 len 0 v1 b0 addr 160 tag 95 answers a corrupted request
+    ERROR 118695.0 ns [credits] write overflowing behind a misread NULL: drop counter reads 0 for 1 corrupted packets
+
+The command's mutant figures on rel-10, which ran the new bench, are those of mutants-3: 26 of 30 and 19 of 20 by
+the chip testbench alone, with the same four survivors, so the case catches no drawn mutant that was missed before.
+R26 itself
+is not fixed: one bit error on a NULL or INIT can still cost a good packet, which the host has to send again.
+
+ci-17
+-----
+
+``.ci/run`` in a fresh clone of 45963f7 with HOME set to an empty folder, beside rel-10's sign-off run: exit 0 after
+550 s. Design, bench (17 of 17 items), coverage and mutants (26 of 30 and 19 of 20 by the chip testbench alone)
+pass, the flow ran through detailed placement, the floorplan and scan check passed every item and
+``signoff run --early`` passed.
