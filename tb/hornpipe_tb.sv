@@ -1578,10 +1578,14 @@ module hornpipe_tb;
             drain();
         end
 
+        // A foreign request that meets the downstream link in reset gets ERROR_RESP
         progress("all resets together");
         traffic_on = 1'b1;
         cycles(150);
+        foreign_uncertain = 1'b1;
+        board.make_stale(1'b1);
         reset_downstream_link();
+        board.make_stale(1'b1);
         fork
             u_spi.transfer(1'b0, REG_SCRATCH, 16'h5A5A, value, 12);
             begin
@@ -1591,6 +1595,7 @@ module hornpipe_tb;
             end
         join
         expect_register(REG_CONTROL, 16'h0001, 16'h0000, "CONTROL after all resets");
+        foreign_uncertain = 1'b0;
         traffic_on = 1'b1;
         cycles(300);
         traffic_on = 1'b0;
