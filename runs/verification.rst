@@ -274,3 +274,23 @@ ci-17
 550 s. Design, bench (17 of 17 items), coverage and mutants (26 of 30 and 19 of 20 by the chip testbench alone)
 pass, the flow ran through detailed placement, the floorplan and scan check passed every item and
 ``signoff run --early`` passed.
+
+seeds-1
+-------
+
+Every bench run takes ``+seed=1`` in the command's runs. To look for expectations that hold only at that seed, the
+bench of 45963f7 was built once and run with other seeds: all twelve runs with seeds 2 to 31 (360 runs), and
+``resets``, ``crossings``, ``stale_init``, ``errors`` and ``credits`` with seeds 32 to 231 (1,000 runs). Six runs
+of ``resets`` failed, at seeds 43, 56, 76, 82, 102 and 134, all in the step with every reset together::
+
+    459460.0 ns host sends READ cube 3 len 2 v1 b1 addr 23 tag 180 charged 59 limit 70
+    459845.0 ns host got ERROR_RESP cube 3 len 0 v1 b1 addr 23 tag 180 returned 77 charged 60
+    ERROR 459855.0 ns scoreboard: got ERROR_RESP cube 3 len 0 v1 b1 addr 23 tag 180, expected READ_RESP ...
+
+The step resets the downstream link over SPI and resets the chip some 300 ns after that write, while background
+traffic runs. A foreign request that arrived in between found the downstream link down and got ERROR_RESP, which is
+the outcome that *Hornpipe-AMB interface* gives while the link is not up. The bench still expected the neighbour's
+response, because unlike the step with the downstream link reset alone it did not mark foreign traffic uncertain.
+The chip was right and the bench was wrong, so 5ece198 marks foreign traffic uncertain from the link reset until
+both links are up again. With that bench, ``resets`` passed with seeds 1 to 400, and the other eleven runs with
+seeds 232 to 331 (1,100 runs). The command's runs still take seed 1 only.
