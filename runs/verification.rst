@@ -294,3 +294,24 @@ response, because unlike the step with the downstream link reset alone it did no
 The chip was right and the bench was wrong, so 5ece198 marks foreign traffic uncertain from the link reset until
 both links are up again. With that bench, ``resets`` passed with seeds 1 to 400, and the other eleven runs with
 seeds 232 to 331 (1,100 runs). The command's runs still take seed 1 only.
+
+func-2
+------
+
+``signoff run signoff/hornpipe.toml --only lock,design,bench,coverage,mutants,gatesim -j 6`` on 5ece198, with
+rel-8's netlists::
+
+    PASS  bench        17 of 17 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    PASS  gatesim      24 of 24 items passed, 258 s
+    PASS  mutants      2 of 2 items passed, 357 s
+
+Coverage and mutants are those of rel-10: 99.3% of lines, 98.2% of branches, 26 of 30 and 19 of 20 by the chip
+testbench alone.
+
+ci-18
+-----
+
+``.ci/run`` in a fresh clone of 0995a26, which records seeds-1, with HOME set to an empty folder, beside rel-11's
+sign-off run: exit 0 after 510 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through
+detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
