@@ -704,3 +704,25 @@ does the command's antenna check. The net is left as it is and listed as a weakn
 a new route in an ECO on the released layout, followed by a full sign-off run.
 
 ``make own-checks`` from c222f1d on the same build passed every check, the new one included, with rel-8's figures.
+
+rel-11
+------
+
+``signoff run signoff/hornpipe.toml -D build=<rel-8's build> -j 7`` from 5ece198, whose bench marks foreign traffic
+uncertain across the downstream link reset of the all-resets step (``runs/verification.rst``, seeds-1). Nothing
+that the layout is built from has changed since rel-8::
+
+    PASS  antenna      1 of 1 items passed, 102 s
+    PASS  bench        17 of 17 items passed, 260 s
+    PASS  slack        57 of 57 items passed, 510 s
+    OPEN  routing      5 of 6 items passed, 682 s
+            fail top_layer: 51 nets above Metal5: bist_mode on TopMetal2 at 2300.000 141.500 um, ...
+    PASS  gatesim      24 of 24 items passed, 762 s
+    PASS  coverage     3 of 3 items passed, 1029 s
+    PASS  mutants      2 of 2 items passed, 1324 s
+    PASS  lvs          26 of 26 items passed, 1764 s
+    PASS  drc          3 of 3 items passed, 5477 s
+    SIGNOFF OPEN hornpipe (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=98.225 setup_slack_ns=0.27689 hold_slack_ns=0.02151 ...
+
+The verdict and every figure are those of rel-10 and rel-9. It is the command's latest full run.

@@ -20,7 +20,7 @@ layout is that of the release run rel-8 (a799422). Its clock tree stage moves ev
 registers, and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full
 re-route with a slew and capacitance repair on the global routes. A clean `make gds` of the committed files
 (repro-1) rebuilds that layout exactly: every stage database is the same byte for byte, and the GDS differs only in
-its time stamps. The latest full run of the command, rel-10 on 45963f7, judged that layout with the current
+its time stamps. The latest full run of the command, rel-11 on 5ece198, judged that layout with the current
 testbenches and gave SIGNOFF OPEN: every target that the command measures is met, in every mode at every corner,
 and DRC, LVS and antennas pass. The one item that is not passed is the routing check's `top_layer` item, which
 stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL
@@ -30,13 +30,15 @@ with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 Closed:
 
 - The specification, the protocol models (both pass), the RTL of every unit at full size, the testbench's twelve
-  runs (the credits run now with the R26 case of a NULL misread as a foreign request) and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
+  runs and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
   19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
-  release).
-- On rel-10 (rel-8's layout): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
-  corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
-  equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
-  drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
+  release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
+  command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1).
+- On rel-11 (rel-8's layout): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow,
+  typical and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every
+  pin, clock slew, equivalence, gate-level simulation of every run, structure, size, placement, macros, the power
+  grid, static IR drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions
+  and crossings.
 - On rel-8, and again on repro-1's clean build, every one of the project's own checks: scan shift through all 16
   chains, the four-state reset check, the full BIST and both latencies on the final netlist, die size, decap,
   spares, signal layers, TopMetal2 spacing, and IR drop of both workloads. On rel-8's build from c222f1d, all of
@@ -46,7 +48,7 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7, rel-8, rel-9 and rel-10); it is listed as a fault of the command, with
+  design, tried again on rel-7 to rel-11); it is listed as a fault of the command, with
   `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
@@ -71,19 +73,20 @@ later full runs with them.
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
-rebuild of its layout, and rel-9 and rel-10 the command's full runs on that layout from 92f3896 and 45963f7
-(`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants run on 66266d4, which adds the BIST
-fault bench; it, the R26 case (r26-case) and the CI runs are recorded in `runs/verification.rst`.
+rebuild of its layout, and rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
+and 5ece198 (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants run on 66266d4, which adds
+the BIST fault bench; it, the R26 case (r26-case), the seed sweep (seeds-1) and the CI runs are recorded in
+`runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | a799422, rel-8 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 45963f7, rel-10 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 45963f7, rel-10 |
-| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 45963f7, rel-10 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 45963f7, rel-10 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 5ece198, rel-11 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 5ece198, rel-11 |
+| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 5ece198, rel-11 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 5ece198, rel-11 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | a799422, rel-8 |
@@ -105,9 +108,9 @@ fault bench; it, the R26 case (r26-case) and the CI runs are recorded in `runs/v
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
 | DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, routing open on its tool row alone | open | 45963f7, rel-10 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, routing open on its tool row alone | open | 5ece198, rel-11 |
 | Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 9 min 10 s beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 45963f7, ci-17; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 0995a26, ci-18; da37617, ci-11 |
 
 ## Using the repository
 
