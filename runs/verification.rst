@@ -315,3 +315,10 @@ ci-18
 ``.ci/run`` in a fresh clone of 0995a26, which records seeds-1, with HOME set to an empty folder, beside rel-11's
 sign-off run: exit 0 after 510 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through
 detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+ci-19
+-----
+
+``.ci/run`` in a fresh clone of 6ac4133, which records rel-11, with HOME set to an empty folder and the machine
+free: exit 0 after 522 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
+placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
