@@ -70,9 +70,11 @@ rel-9           92f3896   sign-off (rerun)   +0.277           0         +0.022  
 ci-15           92f3896   placement (CI)     --               --        --      --       not run  --     --
 ci-16           5880045   placement (CI)     --               --        --      --       not run  --     --
 r26-case        45963f7   bench, hand mutant --               --        --      --       --       --     --
+routing-10      1e3a098   routing check only --               --        --      --       0        --     --
 rel-10          45963f7   sign-off (rerun)   +0.277           0         +0.022  0        0        37,662 671,616
 ci-17           45963f7   placement (CI)     --               --        --      --       not run  --     --
 pads-1          c222f1d   own check (GDS)    --               --        --      --       --       --     --
+own-checks-10   c222f1d   own checks (GDS)   --               --        --      --       --       37,662 671,616
 seeds-1         45963f7   bench, seed sweep  --               --        --      --       --       --     --
 func-2          5ece198   bench, netlists    --               --        --      --       --       --     --
 ci-18           0995a26   placement (CI)     --               --        --      --       not run  --     --
@@ -90,4 +92,4 @@ mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-
 ci-11, ci-12, ci-13, ci-14, mutants-3, ci-15, ci-16, r26-case, ci-17, seeds-1, func-2, ci-18, ci-19); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1, gate-2); ``release.rst``
 (rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, eco-e, eco-f, rel-6, eco-g, rel-7, rel-7b,
-rel-8, rel-8s, repro-1, rel-9, rel-10, pads-1, rel-11). ``signoff.csv`` holds the figures that the command wrote for rel-8 with ``--record``, which its record check compares later runs against.
+rel-8, rel-8s, repro-1, rel-9, routing-10, rel-10, pads-1, own-checks-10, rel-11). ``signoff.csv`` holds the figures that the command wrote for rel-8 with ``--record``, which its record check compares later runs against.
