@@ -322,3 +322,19 @@ ci-19
 ``.ci/run`` in a fresh clone of 6ac4133, which records rel-11, with HOME set to an empty folder and the machine
 free: exit 0 after 522 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
 placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+seeds-2
+-------
+
+The bench of 47be265, whose chip testbench is that of 5ece198, was built once and each of the twelve chip runs was
+run with seeds 332 to 2331, 24,000 runs in all, twelve at a time, each with a 600 s time-out. A run counts as passed
+only with exit code 0, ``BENCH PASS`` as its last line and no ``BENCH FAIL`` or ``%Error`` in its log. Every run
+passed::
+
+    workload 2000, latency 2000, ordering 2000, errors 2000, credits 2000, chain_end 2000,
+    resets 2000, stale_init 2000, crossings 2000, registers 2000, bist 2000, test_mode 2000 passed
+
+Two logs of ``resets`` at seeds 500 and 501 were compared to confirm that the seed changes the traffic and the
+reset times; they differ from the first INIT on. The BIST fault bench takes no seed and was not run. The command's
+runs still take seed 1 only.
+

@@ -33,7 +33,8 @@ Closed:
   runs and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
   19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
-  command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1).
+  command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
+  each of the twelve runs pass (seeds-2).
 - On rel-11 (rel-8's layout): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow,
   typical and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every
   pin, clock slew, equivalence, gate-level simulation of every run, structure, size, placement, macros, the power
@@ -48,7 +49,7 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-11); it is listed as a fault of the command, with
+  design, tried again on rel-7 to rel-11 and routing-12); it is listed as a fault of the command, with
   `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
@@ -75,8 +76,8 @@ Figures name the commit and the run (rows of `runs/README.rst`) they come from. 
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
 rebuild of its layout, and rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
 and 5ece198 (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants run on 66266d4, which adds
-the BIST fault bench; it, the R26 case (r26-case), the seed sweep (seeds-1) and the CI runs are recorded in
-`runs/verification.rst`.
+the BIST fault bench; it, the R26 case (r26-case), the seed sweeps (seeds-1, seeds-2) and the CI runs are recorded
+in `runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
