@@ -47,7 +47,10 @@ def write_deck(path):
         handle.write(text)
 
 
+# Pass absolute paths, since the deck opens its report relative to the GDS's folder
 def run_deck(gds, top, out, limit_s):
+    gds = os.path.abspath(gds)
+    out = os.path.abspath(out)
     deck = os.path.join(out, "antenna_per_layer.drc")
     report = os.path.join(out, "antenna.lyrdb")
     write_deck(deck)
