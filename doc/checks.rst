@@ -142,8 +142,8 @@ Results
 
 All checks ran on the release run rel-8 (commit a799422), on its final database, netlist and GDS, with parasitics
 estimated from placement for the IR check. They ran again with the same results on repro-1 (commit 92f3896), a
-clean rebuild whose databases equal rel-8's, and from commit c222f1d on rel-8's build, which adds the pad antenna
-check.
+clean rebuild whose databases equal rel-8's, from commit c222f1d on rel-8's build, which adds the pad antenna
+check, and from commit 03835fd on the clean rebuild of release run rel-12, with a relative build folder.
 
 ==================== ===================================================================================
 Check                Result

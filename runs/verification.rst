@@ -338,3 +338,10 @@ Two logs of ``resets`` at seeds 500 and 501 were compared to confirm that the se
 reset times; they differ from the first INIT on. The BIST fault bench takes no seed and was not run. The command's
 runs still take seed 1 only.
 
+ci-20
+-----
+
+``.ci/run`` in a fresh clone of 0c09525, which records routing-12 and seeds-2, with HOME set to an empty folder,
+beside rel-12's back end: exit 0 after 554 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow
+ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+

@@ -16,16 +16,16 @@ purple, pads grey, fill and decap grey.*
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
-layout is that of the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its
-registers, and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full
-re-route with a slew and capacitance repair on the global routes. A clean `make gds` of the committed files
-(repro-1) rebuilds that layout exactly: every stage database is the same byte for byte, and the GDS differs only in
-its time stamps. The latest full run of the command, rel-11 on 5ece198, judged that layout with the current
-testbenches and gave SIGNOFF OPEN: every target that the command measures is met, in every mode at every corner,
-and DRC, LVS and antennas pass. The one item that is not passed is the routing check's `top_layer` item, which
-stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL
-change after that needs a reason from a report, a review or a failing test, and the one made since (an assertion,
-with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
+layout is that of the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its registers,
+and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full re-route
+with a slew and capacitance repair on the global routes. A clean `make gds` of the committed files rebuilds that
+layout exactly (repro-1, and repro-2 from 47be265): every stage database is the same byte for byte, and `strmcmp`
+finds no difference in the GDS. The latest full run of the command, rel-12, was made in a fresh clone of 47be265 on
+that clean rebuild, with the current testbenches, and gave SIGNOFF OPEN: every target that the command measures is
+met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
+check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is
+frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the one
+made since (an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
@@ -35,7 +35,7 @@ Closed:
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2).
-- On rel-11 (rel-8's layout): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow,
+- On rel-12 (rel-8's layout, rebuilt): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow,
   typical and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every
   pin, clock slew, equivalence, gate-level simulation of every run, structure, size, placement, macros, the power
   grid, static IR drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions
@@ -43,7 +43,9 @@ Closed:
 - On rel-8, and again on repro-1's clean build, every one of the project's own checks: scan shift through all 16
   chains, the four-state reset check, the full BIST and both latencies on the final netlist, die size, decap,
   spares, signal layers, TopMetal2 spacing, and IR drop of both workloads. On rel-8's build from c222f1d, all of
-  them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1).
+  them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1). On
+  rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
+  deck absolute paths, without which it had failed there for want of its report.
 - `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database.
 
 Open, with the cause of each (details in `runs/release.rst`):
@@ -74,20 +76,21 @@ later full runs with them.
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
-rebuild of its layout, and rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
-and 5ece198 (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants run on 66266d4, which adds
-the BIST fault bench; it, the R26 case (r26-case), the seed sweeps (seeds-1, seeds-2) and the CI runs are recorded
-in `runs/verification.rst`.
+rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
+and 5ece198, and rel-12 a clean rebuild of it from 47be265 (repro-2) with the command's full run and the own checks
+(own-checks-12, from 03835fd) on it (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants
+run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps (seeds-1, seeds-2)
+and the CI runs are recorded in `runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | a799422, rel-8 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 5ece198, rel-11 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 5ece198, rel-11 |
-| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 5ece198, rel-11 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 5ece198, rel-11 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 47be265, rel-12 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 47be265, rel-12 |
+| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 47be265, rel-12 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 47be265, rel-12 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | a799422, rel-8 |
@@ -98,7 +101,7 @@ in `runs/verification.rst`.
 | Clock slew | 150 ps | met | met | a799422, rel-8 |
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | a799422, rel-8 |
 | Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | a799422, rel-8 |
-| Antenna | clean | no net over the rule in the command's check; no marker at the 21 output pads' inputs, which it leaves out (own check) | met | a799422, rel-8; c222f1d, pads-1 |
+| Antenna | clean | no net over the rule in the command's check; no marker at the 21 output pads' inputs, which it leaves out (own check) | met | a799422, rel-8; c222f1d, pads-1; 03835fd, own-checks-12 |
 | Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload) | met | a799422, rel-8 |
 | Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | a799422, rel-8 |
 | Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | a799422, rel-8 |
@@ -109,8 +112,8 @@ in `runs/verification.rst`.
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
 | DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, routing open on its tool row alone | open | 5ece198, rel-11 |
-| Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 47be265, rel-12 |
+| Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 0995a26, ci-18; da37617, ci-11 |
 
 ## Using the repository
