@@ -345,3 +345,12 @@ ci-20
 beside rel-12's back end: exit 0 after 554 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow
 ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
 
+ci-21
+-----
+
+``.ci/run`` in a fresh clone of ab1c3d2, which records rel-12, with HOME set to an empty folder and the machine
+free: exit 0 after 573 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
+placement, the floorplan and scan check passed every item and ``signoff run --early`` passed. ``make
+own-checks-selftest`` on the same commit (3 min 47 s) saw every own check fail on its bad input, the pad antenna
+check with its changed paths included.
+
