@@ -354,3 +354,10 @@ placement, the floorplan and scan check passed every item and ``signoff run --ea
 own-checks-selftest`` on the same commit (3 min 47 s) saw every own check fail on its bad input, the pad antenna
 check with its changed paths included.
 
+ci-22
+-----
+
+``.ci/run`` in a fresh clone of 20ac42d, which records ci-21, with HOME set to an empty folder and the machine
+free: exit 0 after 494 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
+placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
