@@ -53,11 +53,19 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	$(call run_backend,flow/eco_route.tcl,$(BACKEND_DIR)/eco_shift.odb,eco_route)
 	@grep -E "^(Slack|ECO):|DRT-0199" $(BACKEND_DIR)/eco_route.log
 
+# Antenna ECO on the routed design: diodes beside the gates that the kit's stricter antenna reading marks, with
+# only the touched nets routed again
+$(BACKEND_DIR)/eco_antenna.inputs: $(BACKEND_DIR)/eco.odb flow/eco_antenna.tcl $(FLOW_COMMON)
+	$(record_inputs)
+$(BACKEND_DIR)/eco_antenna.odb: $(BACKEND_DIR)/eco_antenna.inputs
+	$(call run_backend,flow/eco_antenna.tcl,$(BACKEND_DIR)/eco.odb,eco_antenna)
+	@grep -E "^ECO:|DRT-0199" $(BACKEND_DIR)/eco_antenna.log
+
 # Fill cells and the final database, DEF and netlist, with the decap share measured on them
-$(BACKEND_DIR)/finish.inputs: $(BACKEND_DIR)/eco.odb flow/finish.tcl $(FLOW_COMMON) scripts/check_decap.tcl
+$(BACKEND_DIR)/finish.inputs: $(BACKEND_DIR)/eco_antenna.odb flow/finish.tcl $(FLOW_COMMON) scripts/check_decap.tcl
 	$(record_inputs)
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/finish.inputs
-	$(call run_backend,flow/finish.tcl,$(BACKEND_DIR)/eco.odb,finish)
+	$(call run_backend,flow/finish.tcl,$(BACKEND_DIR)/eco_antenna.odb,finish)
 	@grep "^Finish:" $(BACKEND_DIR)/finish.log
 	@CHECK_DB=$@ $(BACKEND_RUN) scripts/check_decap.tcl > $(BACKEND_DIR)/check_decap.log 2>&1 \
 		|| { tail -20 $(BACKEND_DIR)/check_decap.log; exit 1; }
@@ -93,6 +101,7 @@ cts: $(BACKEND_DIR)/cts.odb
 hold: $(BACKEND_DIR)/hold.odb
 route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
+eco-antenna: $(BACKEND_DIR)/eco_antenna.odb
 gds: $(FINAL_DIR)/hornpipe.gds
 
-.PHONY: cts hold route eco gds
+.PHONY: cts hold route eco eco-antenna gds

@@ -1,0 +1,85 @@
+# Antenna ECO on the routed database: a diode beside each gate that the kit's stricter antenna reading marks
+#
+# The router's own antenna check passes every net of the routed design, but the kit's antenna deck, with a diode
+# counted only on the layers that join it to the gate, marked one net of rel-8's layout, from hold buffer hold18637
+# to the input of hold19494, at 202.9 times the gate area on Metal1 and Metal2 against 200
+# (scripts/check_pad_antenna.py, run own-checks-12). Each gate below gets an sg13g2_antennanp beside it on its own
+# net. Only the new diodes move in placement, and only the touched nets are routed again.
+
+source [file dirname [info script]]/load.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# Gate pins to protect, as instance/pin of the load whose input the deck marked
+set eco_pins {hold19494/A}
+
+set diode_master [$db findMaster sg13g2_antennanp]
+set touched {}
+set diodes {}
+set index 0
+foreach pin $eco_pins {
+    lassign [split $pin /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+        error "eco_antenna: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+        error "eco_antenna: no connected pin $pin"
+    }
+    set net [$iterm getNet]
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$index]
+    incr index
+    lassign [$inst getLocation] x y
+    $diode setOrient [$inst getOrient]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+    lappend touched $net
+    puts "ECO: diode [$diode getName] on net [$net getName] at $pin"
+}
+
+# Start an incremental global route, then legalize the diodes with every other cell held in place
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+foreach diode $diodes {
+    lassign [$diode getLocation] x y
+    puts [format "ECO: %s placed at %.2f %.2f um" [$diode getName] [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}]]
+}
+
+# Route the touched nets again
+foreach net $touched {
+    if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_antenna.rpt
+detailed_route -output_drc $out_dir/reports/eco_antenna_drc.rpt -verbose 1
+global_connect
+
+# Stop on any routing or antenna violation that the ECO leaves
+set drc_markers [detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $out_dir/reports/antenna_eco_antenna.rpt]
+puts "ECO: $drc_markers routing violations and $antenna_nets antenna violations after the antenna ECO"
+if {$drc_markers > 0 || $antenna_nets > 0} {
+    error "eco_antenna: violations left after the ECO"
+}
+puts "ECO: [llength [$block getInsts]] instances"
+write_db $out_dir/eco_antenna.odb.part
+file rename -force $out_dir/eco_antenna.odb.part $out_dir/eco_antenna.odb
