@@ -71,7 +71,7 @@ Script                               Reads                                   Pas
 ``check_signal_layers.tcl``          The routed database                     Every wire of a signal or clock net lies on
                                                                              Metal1 to Metal5; the chip's ports, which are
                                                                              the bond pads on TopMetal2, are not wires
-``check_pad_antenna.py``              The GDS and the final DEF               No antenna marker of the kit's deck, with each
+``check_pad_antenna.py``             The GDS and the final DEF               No antenna marker of the kit's deck, with each
                                                                              diode counted only on the layers that join it
                                                                              to the net, lies inside an output pad
 ``check_ir.tcl``                     The routed database                     The static drop on VDD and on VSS stays within
@@ -143,7 +143,9 @@ Results
 All checks ran on the release run rel-8 (commit a799422), on its final database, netlist and GDS, with parasitics
 estimated from placement for the IR check. They ran again with the same results on repro-1 (commit 92f3896), a
 clean rebuild whose databases equal rel-8's, from commit c222f1d on rel-8's build, which adds the pad antenna
-check, and from commit 03835fd on the clean rebuild of release run rel-12, with a relative build folder.
+check, and from commit 03835fd on the clean rebuild of release run rel-12, with a relative build folder. They ran
+once more on release run rel-13 (commit 8dd854a), whose antenna ECO stage adds one diode to rel-8's layout, with
+the same figures (own-checks-13).
 
 ==================== ===================================================================================
 Check                Result
@@ -159,7 +161,8 @@ Spares               Pass, 675 cells in 45 groups (1.79% of placed cells), every
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
 Pad antennas         Pass, no marker inside the 21 output pads (run pads-1 on rel-8's GDS,
-                     ``runs/release.rst``)
+                     ``runs/release.rst``); on rel-13 no marker anywhere on the die (own-checks-13), where
+                     rel-8 had one core net at 202.9, which the antenna ECO stage repairs
 IR drop              Pass, see below
 ==================== ===================================================================================
 

@@ -37,7 +37,7 @@ How the views are made
 
 ``flow/views.tcl`` runs one OpenROAD session for each view, corner and mode. Each corner has a session of its own,
 so that no view takes delays from another corner. With several corners loaded in one session, a fast view would
-carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's views, ``us_tx_data[0]`` at
+carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's and rel-13's views, ``us_tx_data[0]`` at
 2 pF leaves 8.20 ns, 5.04 ns and 3.43 ns after the falling edge of ``us_rx_clk`` in the slow, typical and fast
 models. The GDS is a copy of the back end's stream. The LEF comes from
 ``write_abstract_lef`` and the netlist from ``write_verilog``.

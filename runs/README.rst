@@ -88,16 +88,22 @@ own-checks-12   03835fd   own checks (GDS)   --               --        --      
 ci-20           0c09525   placement (CI)     --               --        --      --       not run  --     --
 ci-21           ab1c3d2   placement (CI)     --               --        --      --       not run  --     --
 ci-22           20ac42d   placement (CI)     --               --        --      --       not run  --     --
+routing-13      d9db615   routing check only --               --        --      --       0        --     --
+ant-1           8dd854a*  antenna ECO        --               --        --      --       0 router --     --
+rel-13          8dd854a   full sign-off      +0.277           0         +0.022  0        0        37,662 671,616
+own-checks-13   8dd854a   own checks (GDS)   --               --        --      --       --       37,662 671,616
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
 signoff-be ran the back-end scripts of be36f5c on the placement and power grid of 23892b9. place-d16 ran on the RTL of a92c882 with the flow as committed in 9b80d67, before ``WINDOW_DEPTH`` went to 8,
 the clock waveform went to a 2.5 ns high phase and the core size was rounded to the nearest step. route-d8 and
-be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which changes came during the run.
+be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which changes came during the run. ant-1 ran
+``flow/eco_antenna.tcl`` in a scratch folder before 8dd854a gave it the closing check that stops on any violation
+left, and the atomic write of its database; the ECO itself is the same.
 
 Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verification.rst`` (bench-rtl, mutants-1,
 mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7, ci-8, ci-9, ci-10,
 ci-11, ci-12, ci-13, ci-14, mutants-3, ci-15, ci-16, r26-case, ci-17, seeds-1, func-2, ci-18, ci-19, seeds-2, ci-20, ci-21, ci-22); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1, gate-2); ``release.rst``
 (rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, eco-e, eco-f, rel-6, eco-g, rel-7, rel-7b,
-rel-8, rel-8s, repro-1, rel-9, routing-10, rel-10, pads-1, own-checks-10, rel-11, routing-12, rel-12, repro-2, own-checks-12). ``signoff.csv`` holds the figures that the command wrote for rel-8 with ``--record``, which its record check compares later runs against.
+rel-8, rel-8s, repro-1, rel-9, routing-10, rel-10, pads-1, own-checks-10, rel-11, routing-12, rel-12, repro-2, own-checks-12, routing-13, ant-1, rel-13, own-checks-13). ``signoff.csv`` holds the figures that the command wrote for rel-8 with ``--record``, which its record check compares later runs against.

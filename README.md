@@ -8,21 +8,24 @@ macros inside a ring of 63 pads.
 
 ![Routed design](runs/final.png)
 
-*Routed design, run rel-8 (commit a799422), drawn by `scripts/layout_picture.py` from the final DEF: macros red,
-vault 0 dark blue, vault 1 light blue, upstream receiver green, downstream receiver and FIFO logic amber, merge
-purple, pads grey, fill and decap grey.*
+*Routed design, run rel-13 (commit 8dd854a; the same picture, byte for byte, as rel-8's), drawn by
+`scripts/layout_picture.py` from the final DEF: macros red, vault 0 dark blue, vault 1 light blue, upstream receiver
+green, downstream receiver and FIFO logic amber, merge purple, pads grey, fill and decap grey.*
 
 ## Status
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
-layout is that of the release run rel-8 (a799422). Its clock tree stage moves every clock gate beside its registers,
-and its repair after routing runs in three sessions: func-mode repair, shift-mode hold repair, and a full re-route
-with a slew and capacitance repair on the global routes. A clean `make gds` of the committed files rebuilds that
-layout exactly (repro-1, and repro-2 from 47be265): every stage database is the same byte for byte, and `strmcmp`
-finds no difference in the GDS. The latest full run of the command, rel-12, was made in a fresh clone of 47be265 on
-that clean rebuild, with the current testbenches, and gave SIGNOFF OPEN: every target that the command measures is
-met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
+layout is that of the release run rel-13 (8dd854a): rel-8's layout (a799422) with one antenna diode added by a
+scripted ECO stage on the routed database. Its clock tree stage moves every clock gate beside its registers, its
+repair after routing runs in three sessions (func-mode repair, shift-mode hold repair, and a full re-route with a
+slew and capacitance repair on the global routes), and the antenna ECO then puts a diode beside the one gate that
+the kit's antenna deck, read with diodes counted only on the layers that join them, marked at 202.9 against 200,
+and routes that net alone again. A clean `make gds` of the committed files rebuilt rel-8's layout exactly (repro-1,
+and repro-2 from 47be265): every stage database the same byte for byte, and no difference in the GDS by `strmcmp`.
+The latest full run of the command, rel-13, was made in a fresh clone of 8dd854a on rel-12's stage databases, with
+the ECO, fill and GDS stages run again, and gave SIGNOFF OPEN: every target that the command measures is met, in
+every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
 check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is
 frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the one
 made since (an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
@@ -35,34 +38,31 @@ Closed:
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2).
-- On rel-12 (rel-8's layout, rebuilt): setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow,
-  typical and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every
-  pin, clock slew, equivalence, gate-level simulation of every run, structure, size, placement, macros, the power
-  grid, static IR drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions
-  and crossings.
+- On rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
+  corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
+  equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
+  drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
 - On rel-8, and again on repro-1's clean build, every one of the project's own checks: scan shift through all 16
   chains, the four-state reset check, the full BIST and both latencies on the final netlist, die size, decap,
   spares, signal layers, TopMetal2 spacing, and IR drop of both workloads. On rel-8's build from c222f1d, all of
   them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1). On
   rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
-  deck absolute paths, without which it had failed there for want of its report.
-- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database.
+  deck absolute paths, without which it had failed there for want of its report. On rel-13, every own check
+  (own-checks-13), with the same figures, and the antenna deck now marks nothing anywhere on the die: the command's
+  antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
+  `scripts/check_pad_antenna.py` stands in for them on the GDS.
+- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database and again on rel-13's.
 
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-11 and routing-12); it is listed as a fault of the command, with
+  design, tried again on rel-7 to rel-13, routing-12 and routing-13); it is listed as a fault of the command, with
   `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
   outcome is specified and tested (the packet is dropped and counted, its credits return, the host sends it
   again), but not fixed.
-- The command's antenna check notes that it cannot judge the inputs of the output pads, whose LEF has no gate area.
-  `scripts/check_pad_antenna.py` stands in for those 21 nets on the GDS and finds no marker in them (pads-1). The
-  same deck, with a diode counted only on the layers that join it, also marks one core net, from the hold buffer
-  `hold18637` to `hold19494`, at 202.9 times the gate area on Metal1 and Metal2 against 200. The kit's deck and
-  the command pass it, and it is left as it is, since a repair means an ECO on the released layout.
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
@@ -78,41 +78,43 @@ Figures name the commit and the run (rows of `runs/README.rst`) they come from. 
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
 rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
 and 5ece198, and rel-12 a clean rebuild of it from 47be265 (repro-2) with the command's full run and the own checks
-(own-checks-12, from 03835fd) on it (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants
+(own-checks-12, from 03835fd) on it. rel-13 is the release run of 8dd854a: rel-12's stage databases with the
+antenna ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on
+it (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants
 run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps (seeds-1, seeds-2)
 and the CI runs are recorded in `runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | a799422, rel-8 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | a799422, rel-8 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 47be265, rel-12 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 47be265, rel-12 |
-| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 47be265, rel-12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 47be265, rel-12 |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 8dd854a, rel-13 |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 8dd854a, rel-13 and own-checks-13 |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 8dd854a, rel-13 and own-checks-13 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 8dd854a, rel-13 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 8dd854a, rel-13 |
+| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 8dd854a, rel-13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 8dd854a, rel-13 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
-| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8 |
-| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | a799422, rel-8 |
-| Setup, all modes, slow corner, extracted | no miss | +0.277 ns (shift-mode SPI output +0.315 ns) | met | a799422, rel-8 |
-| Hold, all modes, slow and fast corners | no miss | +0.022 ns (shift, fast corner) | met | a799422, rel-8 |
-| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in every mode; 1.152 ns in shift at the slow corner | met | a799422, rel-8 |
-| Slew and capacitance | Liberty limits | met on every pin | met | a799422, rel-8 |
-| Clock slew | 150 ps | met | met | a799422, rel-8 |
-| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | a799422, rel-8 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route; the sign-off routing check finds no rule marker | met | a799422, rel-8 |
-| Antenna | clean | no net over the rule in the command's check; no marker at the 21 output pads' inputs, which it leaves out (own check) | met | a799422, rel-8; c222f1d, pads-1; 03835fd, own-checks-12 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload) | met | a799422, rel-8 |
-| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | a799422, rel-8 |
-| Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | a799422, rel-8 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | a799422, rel-8 |
-| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | a799422, rel-8 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | a799422, rel-8 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | a799422, rel-8 |
-| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | a799422, rel-8 |
-| DRC | clean, no waiver | clean on every deck | met | a799422, rel-8 |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | a799422, rel-8 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 47be265, rel-12 |
+| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 8dd854a, rel-13 |
+| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 8dd854a, own-checks-13 |
+| Setup, all modes, slow corner, extracted | no miss | +0.277 ns (shift-mode SPI output +0.315 ns) | met | 8dd854a, rel-13 |
+| Hold, all modes, slow and fast corners | no miss | +0.022 ns (shift, fast corner) | met | 8dd854a, rel-13 |
+| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in every mode; 1.152 ns in shift at the slow corner | met | 8dd854a, rel-13 |
+| Slew and capacitance | Liberty limits | met on every pin | met | 8dd854a, rel-13 |
+| Clock slew | 150 ps | met | met | 8dd854a, rel-13 |
+| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 8dd854a, rel-13 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route and the antenna ECO; the sign-off routing check finds no rule marker | met | a799422, rel-8; 8dd854a, rel-13 |
+| Antenna | clean | no net over the rule in the command's check; no marker anywhere on the die in the kit's deck with diodes counted only on the layers that join them, which covers the 21 output pads' inputs that the command leaves out (own check) | met | 8dd854a, rel-13 and own-checks-13 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload) | met | 8dd854a, rel-13 and own-checks-13 |
+| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | 8dd854a, own-checks-13 |
+| Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | 8dd854a, own-checks-13 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 8dd854a, own-checks-13 |
+| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 8dd854a, own-checks-13 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 8dd854a, own-checks-13 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 8dd854a, own-checks-13 |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 8dd854a, rel-13 |
+| DRC | clean, no waiver | clean on every deck | met | 8dd854a, rel-13 |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
 | Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 0995a26, ci-18; da37617, ci-11 |
 
