@@ -361,3 +361,11 @@ ci-22
 free: exit 0 after 494 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
 placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
 
+
+ci-23
+-----
+
+``.ci/run`` in a fresh clone of 9455d89, which records rel-13, with HOME set to an empty folder, held to nine cores
+beside the clean rebuild repro-3: exit 0 after 377 s. Design, bench (17 of 17 items), coverage and mutants pass,
+the flow ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early``
+passed.

@@ -20,15 +20,16 @@ layout is that of the release run rel-13 (8dd854a): rel-8's layout (a799422) wit
 scripted ECO stage on the routed database. Its clock tree stage moves every clock gate beside its registers, its
 repair after routing runs in three sessions (func-mode repair, shift-mode hold repair, and a full re-route with a
 slew and capacitance repair on the global routes), and the antenna ECO then puts a diode beside the one gate that
-the kit's antenna deck, read with diodes counted only on the layers that join them, marked at 202.9 against 200,
-and routes that net alone again. A clean `make gds` of the committed files rebuilt rel-8's layout exactly (repro-1,
-and repro-2 from 47be265): every stage database the same byte for byte, and no difference in the GDS by `strmcmp`.
-The latest full run of the command, rel-13, was made in a fresh clone of 8dd854a on rel-12's stage databases, with
-the ECO, fill and GDS stages run again, and gave SIGNOFF OPEN: every target that the command measures is met, in
-every mode at every corner, and DRC, LVS and antennas pass. The one item that is not passed is the routing
-check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of the command. The RTL is
-frozen at ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the one
-made since (an assertion, with no change to the netlist) is listed in `doc/plan.rst`, section RTL freeze.
+the kit's antenna deck, read with diodes counted only on the layers that join them, marked at 202.9 against 200, and
+routes that net alone again. A clean `make gds` of the committed files rebuilt rel-8's layout exactly (repro-1, and
+repro-2 from 47be265), and rel-13's with the ECO (repro-3 from 8dd854a): every stage database the same byte for
+byte, and no difference in the GDS by `strmcmp`. The latest full run of the command, rel-13, was made in a fresh
+clone of 8dd854a on rel-12's stage databases, with the ECO, fill and GDS stages run again, and gave SIGNOFF OPEN:
+every target that the command measures is met, in every mode at every corner, and DRC, LVS and antennas pass. The
+one item that is not passed is the routing check's `top_layer` item, which stays on a row of its own in
+`signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason
+from a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is
+listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 
@@ -63,6 +64,10 @@ Open, with the cause of each (details in `runs/release.rst`):
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
   outcome is specified and tested (the packet is dropped and counted, its credits return, the host sends it
   again), but not fixed.
+- The antenna ECO stage (`flow/eco_antenna.tcl`) protects the gate that the kit's deck marked on this layout, named
+  as `hold19494/A`. A change ahead of it in the flow makes it stop if that instance is gone, but a new net over the
+  rule would only be printed by `scripts/check_pad_antenna.py`, which fails on markers inside the output pads alone,
+  so after such a change the deck's report is read again and the list renewed.
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
@@ -76,13 +81,13 @@ later full runs with them.
 
 Figures name the commit and the run (rows of `runs/README.rst`) they come from. Targets are the specification's
 limits in `signoff/hornpipe.limits.toml` and the plan. rel-8 is the release run of a799422, repro-1 the clean
-rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7
-and 5ece198, and rel-12 a clean rebuild of it from 47be265 (repro-2) with the command's full run and the own checks
-(own-checks-12, from 03835fd) on it. rel-13 is the release run of 8dd854a: rel-12's stage databases with the
-antenna ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on
-it (`runs/release.rst`). mutants-3 is the command's bench, coverage and mutants
-run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps (seeds-1, seeds-2)
-and the CI runs are recorded in `runs/verification.rst`.
+rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that layout from 92f3896, 45963f7 and
+5ece198, and rel-12 a clean rebuild of it from 47be265 (repro-2) with the command's full run and the own checks
+(own-checks-12, from 03835fd) on it. rel-13 is the release run of 8dd854a: rel-12's stage databases with the antenna
+ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on it, and
+repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
+coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
+(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
@@ -115,8 +120,8 @@ and the CI runs are recorded in `runs/verification.rst`.
 | DRC | clean, no waiver | clean on every deck | met | 8dd854a, rel-13 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
-| Clean rebuild by `make` | same layout | every stage database equal to rel-8's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 29 min 53 s held to one core | met | 5880045, ci-16; 0995a26, ci-18; da37617, ci-11 |
+| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's) |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 7 min 56 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 5880045, ci-16; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
 
