@@ -376,3 +376,10 @@ ci-24
 ``.ci/run`` in a fresh clone of 3cf4ca5, which records repro-3 and ci-23, with HOME set to an empty folder and the
 machine free: exit 0 after 365 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through
 detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+ci-25
+-----
+
+``.ci/run`` in a fresh clone of c166628, which records ci-24, with HOME set to an empty folder and the machine
+free: exit 0 after 469 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
+placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.

@@ -121,7 +121,7 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
 | Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's) |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 6 min 5 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 3cf4ca5, ci-24; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 6 min 5 s and 7 min 49 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 3cf4ca5, ci-24; c166628, ci-25; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
 
