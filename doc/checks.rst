@@ -137,6 +137,9 @@ Sustained  func   0.15                      0.15
 BIST       bist   0.05                      0.50
 ========== ====== ========================= ===========================
 
+The node voltages stay in ``build/checks/ir/WORKLOAD_NET.csv``, from which ``make views`` draws the IR drop maps
+(*Integration views*, section IR drop maps).
+
 Results
 -------
 

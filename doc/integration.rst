@@ -5,7 +5,10 @@ Hornpipe-AMB reaches chip integration as a finished die. The pad ring, the core 
 layout, and every port is a pad. You build the views from the final routed database with ``make views``, which reads
 ``build/flow/final/hornpipe.odb`` and ``hornpipe.gds`` (written by ``make gds``) and writes into ``build/views/``. A
 rule stops when its input is missing or its tool reports an error, and each OpenROAD session leaves its log beside
-the view it writes. The whole set takes under two minutes with ``make -j2``.
+the view it writes. The whole set takes under two minutes with ``make -j2``. The IR drop maps are drawn from the
+node voltages that the own IR check writes (*Hornpipe-AMB own sign-off checks*, section IR drop), since that check
+needs the final netlist's simulated activity, so run ``make own-checks`` first; the map rule stops when those
+voltages are missing or older than the final database.
 
 ======================== ===========================================================================
 File                     Contents
@@ -16,6 +19,9 @@ File                     Contents
 ``hornpipe_CORNER.spef`` Parasitics of every routed net at one corner
 ``hornpipe_CORNER.lib``  Timing model of the die at one corner, in func mode
 ``hornpipe_MODE.sdc``    Constraints of one mode as read on the routed design
+``hornpipe_pinout.csv``  Every pad with its side, order, cell, port and pad pin
+``hornpipe_ir_W_NET.*``  Static IR drop map of one workload and rail, binned (``.csv``) and drawn
+                         (``.png``)
 ======================== ===========================================================================
 
 Corners and modes
@@ -37,10 +43,10 @@ How the views are made
 
 ``flow/views.tcl`` runs one OpenROAD session for each view, corner and mode. Each corner has a session of its own,
 so that no view takes delays from another corner. With several corners loaded in one session, a fast view would
-carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's and rel-13's views, ``us_tx_data[0]`` at
-2 pF leaves 8.20 ns, 5.04 ns and 3.43 ns after the falling edge of ``us_rx_clk`` in the slow, typical and fast
-models. The GDS is a copy of the back end's stream. The LEF comes from
-``write_abstract_lef`` and the netlist from ``write_verilog``.
+carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's and rel-13's views,
+``us_tx_data[0]`` at 2 pF leaves 8.20 ns, 5.04 ns and 3.43 ns after the falling edge of ``us_rx_clk`` in the slow,
+typical and fast models. The GDS is a copy of the back end's stream. The LEF comes from ``write_abstract_lef`` and
+the netlist from ``write_verilog``.
 
 Parasitics are extracted by OpenRCX with the kit's nominal rules (``IHP_rcx_patterns.rules``), and ground and
 coupling capacitance are scaled for the slow and fast corners as the table shows. Via1 to Via4 are given the
@@ -52,6 +58,30 @@ Each timing model is written by ``write_timing_model`` from the func constraints
 The board driver (``set_driving_cell``) is left out when the constraints are read, because the tool would add its
 delay to every arc. The generated clocks on ``us_tx_clk`` and ``ds_tx_clk`` are removed before the model is
 written, so that those ports are timed from ``us_rx_clk``.
+
+Pinout
+------
+
+``hornpipe_pinout.csv`` lists the 63 pads in the plan's order (*Hornpipe-AMB specification*, section Pinout): west
+and east pads from north to south, north and south pads from west to east. Each row gives the pad instance, its cell,
+the port or supply that it carries, the port's direction, the pad's centre and, for a signal pad, the pad pin on
+TopMetal2 that is the port in the LEF and the DEF. The supply pads have no pin rows: their supplies join the core
+ring and the pad ring inside the cells. On rel-13's database (run views-14) the file holds 22 pads on the west and
+east sides, 9 on the north and 10 on the south, in the plan's order on every side.
+
+IR drop maps
+------------
+
+``hornpipe_ir_W_NET.csv`` and ``.png`` map the static drop on ``VDD`` or ``VSS`` for the sustained workload
+(``workload``) and for BIST on all ten macros (``bist``, the peak), as the own IR check solved it: OpenROAD's
+PDNSim at the typical corner, with each rail fed at its four core supply pads and the power taken from the final
+netlist's simulated activity. ``scripts/ir_map.py`` bins the solver's node voltages into 20 um squares and writes,
+for each square that holds nodes, the worst and mean drop. The nodes are the Metal1 supply pins of the standard
+cells, the pad ring cells' core supply pins, and one node for each supply pin of a macro, which the solver puts at a
+single point inside the macro, so a macro shows as one or two squares. The picture draws eight equal steps from
+zero to the worst drop, with the macros outlined. On rel-13 the worst drops are 5.92 mV on ``VDD`` and 7.36 mV on
+``VSS`` for BIST (0.494% and 0.613% of 1.2 V), and 2.55 mV and 2.90 mV for the sustained workload (0.213% and
+0.242%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (run views-14).
 
 Caveats
 -------

@@ -9,6 +9,9 @@ VIEW_MODES := func shift bist
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hornpipe_$(corner).spef)
 VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hornpipe_$(corner).lib)
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/hornpipe_$(mode).sdc)
+IR_NODES := $(BUILD)/checks/ir
+IR_DEF := $(BUILD)/checks/final/hornpipe.def
+VIEW_IR := $(foreach load,workload bist,$(foreach net,VDD VSS,$(VIEWS_DIR)/hornpipe_ir_$(load)_$(net).csv))
 
 # Run one OpenROAD view session: view, log name, extra environment
 # A failed session removes its target, so that a partly written view is never taken as up to date.
@@ -39,6 +42,23 @@ $(VIEWS_DIR)/hornpipe.lef: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
 $(VIEWS_DIR)/hornpipe.v: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
 	$(call run_view,netlist,netlist)
 
+# Pad order, ports and pad pins
+$(VIEWS_DIR)/hornpipe_pinout.csv: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
+	$(call run_view,pinout,pinout)
+
+# IR drop maps of each workload and rail, binned from the node voltages of the own IR check
+# The check needs the final netlist's simulated activity, so the maps take its output rather than run it again.
+$(VIEW_IR): $(VIEWS_DIR)/hornpipe_ir_%.csv: $(VIEWS_SOURCE)/hornpipe.odb scripts/ir_map.py
+	@for input in $(IR_NODES)/$*.csv $(IR_DEF); do \
+		test -f $$input || { echo "views: $$input is missing, run make own-checks first"; exit 1; }; \
+		test $$input -nt $< || { echo "views: $$input is older than $<, run make own-checks again"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@echo "views: ir_$*"
+	@$(PYTHON_EXE) scripts/ir_map.py $(IR_NODES)/$*.csv $(IR_DEF) $(basename $@) > $(VIEWS_DIR)/ir_$*.log 2>&1 \
+		|| { rm -f $@; tail -5 $(VIEWS_DIR)/ir_$*.log; echo "views: ir_$* failed"; exit 1; }
+	@grep "worst" $(VIEWS_DIR)/ir_$*.log
+
 # Constraints for each mode
 $(VIEW_SDC): $(VIEWS_DIR)/hornpipe_%.sdc: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl constraints/hornpipe_%.sdc \
 		constraints/hornpipe_common.sdc
@@ -53,6 +73,7 @@ $(VIEW_LIB): $(VIEWS_DIR)/hornpipe_%.lib: $(VIEWS_DIR)/hornpipe_%.spef $(VIEWS_S
 		constraints/hornpipe_func.sdc constraints/hornpipe_common.sdc
 	$(call run_view,lib,lib_$*,CORNER=$*)
 
-views: $(VIEWS_DIR)/hornpipe.gds $(VIEWS_DIR)/hornpipe.lef $(VIEWS_DIR)/hornpipe.v $(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB)
+views: $(VIEWS_DIR)/hornpipe.gds $(VIEWS_DIR)/hornpipe.lef $(VIEWS_DIR)/hornpipe.v $(VIEWS_DIR)/hornpipe_pinout.csv \
+	$(VIEW_SDC) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_IR)
 
 .PHONY: views

@@ -36,6 +36,70 @@ if {$view eq "lef"} {
     exit
 }
 
+# Pinout: every pad with its side, order, port and pad pin
+# West and east pads run north to south and north and south pads west to east, as in the plan's pinout table.
+if {$view eq "pinout"} {
+    set die [$block getDieArea]
+    set supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+    set pads {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type ni {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set edges [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+            south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+        set side [lindex [lsort -stride 2 -index 1 -real $edges] 0]
+        set pin "-"
+        if {$type eq "PAD_POWER"} {
+            if {![dict exists $supplies [$master getName]]} {
+                error "Views: supply pad [$inst getName] of unknown cell [$master getName]"
+            }
+            set port [dict get $supplies [$master getName]]
+            set direction supply
+        } else {
+            set iterm [$inst findITerm pad]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+                error "Views: pad [$inst getName] has no port on its pad pin"
+            }
+            set bterm [lindex [$net getBTerms] 0]
+            set port [$bterm getName]
+            set direction [string tolower [$bterm getIoType]]
+            foreach bpin [$bterm getBPins] {
+                foreach shape [$bpin getBoxes] {
+                    set pin [format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] [expr {[$shape xMin] / 1000.0}] \
+                        [expr {[$shape yMin] / 1000.0}] [expr {[$shape xMax] / 1000.0}] [expr {[$shape yMax] / 1000.0}]]
+                }
+            }
+        }
+        set key [expr {$side in {west east} ? -$y : $x}]
+        lappend pads [list $side $key [$inst getName] [$master getName] $port $direction $x $y $pin]
+    }
+    set file [open $views_dir/${top}_pinout.csv w]
+    puts $file "# Pinout of $top from [file tail $::env(VIEWS_IN)]; written by flow/views.tcl"
+    puts $file "side,order,pad,cell,port,direction,x_um,y_um,pin_layer,pin_x0_um,pin_y0_um,pin_x1_um,pin_y1_um"
+    set counts {}
+    foreach side {west east north south} {
+        set order 0
+        foreach pad [lsort -real -index 1 [lsearch -all -inline -index 0 $pads $side]] {
+            lassign $pad side key name cell port direction x y pin
+            incr order
+            set pin_fields [expr {$pin eq "-" ? ",,,," : [join $pin ,]}]
+            puts $file [format "%s,%d,%s,%s,%s,%s,%.3f,%.3f,%s" $side $order $name $cell $port $direction \
+                [expr {$x / 1000.0}] [expr {$y / 1000.0}] $pin_fields]
+        }
+        lappend counts "$side $order"
+    }
+    close $file
+    puts "Views: pinout [llength $pads] pads ([join $counts {, }])"
+    exit
+}
+
 # Corner files
 set corners {
     slow_1p08V_125C {io slow_1p08V_3p0V_125C sram slow_1p08V_125C cap 1.12}
