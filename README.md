@@ -52,13 +52,16 @@ Closed:
   (own-checks-13), with the same figures, and the antenna deck now marks nothing anywhere on the die: the command's
   antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
-- `make views` writes the hand-off views (`doc/integration.rst`), run on the rel-8 database and again on rel-13's.
+- `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
+  per corner, the pinout, and the IR drop maps of both workloads on both rails, drawn from the own IR check's node
+  voltages. Run on the rel-8 database and on rel-13's, and with the pinout and maps on rel-13's (views-14, 86678f2).
+  The BIST maps are in `runs/ir_bist_vdd.png` and `runs/ir_bist_vss.png`.
 
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-13, routing-12 and routing-13); it is listed as a fault of the command, with
-  `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
+  design, tried again on rel-7 to rel-13, routing-12, routing-13 and routing-14); it is listed as a fault of the
+  command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
@@ -87,7 +90,8 @@ rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that 
 ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on it, and
 repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
-(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`.
+(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`. views-14 is `make views` from 86678f2
+on rel-13's build, which adds the pinout and IR drop maps, and routing-14 the routing check alone on rel-13's build.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
@@ -109,7 +113,7 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 | Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 8dd854a, rel-13 |
 | Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route and the antenna ECO; the sign-off routing check finds no rule marker | met | a799422, rel-8; 8dd854a, rel-13 |
 | Antenna | clean | no net over the rule in the command's check; no marker anywhere on the die in the kit's deck with diodes counted only on the layers that join them, which covers the 21 output pads' inputs that the command leaves out (own check) | met | 8dd854a, rel-13 and own-checks-13 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload) | met | 8dd854a, rel-13 and own-checks-13 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload); maps in the views | met | 8dd854a, rel-13 and own-checks-13; 86678f2, views-14 |
 | Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | 8dd854a, own-checks-13 |
 | Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | 8dd854a, own-checks-13 |
 | Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 8dd854a, own-checks-13 |
@@ -119,6 +123,7 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 8dd854a, rel-13 |
 | DRC | clean, no waiver | clean on every deck | met | 8dd854a, rel-13 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
+| Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty), records in `runs/` | met | 86678f2, views-14 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
 | Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's) |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 6 min 5 s and 7 min 49 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 3cf4ca5, ci-24; c166628, ci-25; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
@@ -134,7 +139,7 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 | `make place` | Synthesis to detailed placement in `build/flow/` |
 | `make gds` | The back end from the clock tree to the final GDS in `build/flow/final/` |
 | `make signoff` | Every stage to GDS, the full `signoff run` and the project's own checks |
-| `make views` | The hand-off views in `build/views/` (`doc/integration.rst`) |
+| `make views` | The hand-off views in `build/views/` (`doc/integration.rst`); the IR drop maps need `make own-checks` first |
 | `make own-checks` | The project's own sign-off scripts (`doc/checks.rst`) |
 
 `build/` holds every output and is not committed. Each flow stage writes a database and records its inputs by
