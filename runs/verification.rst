@@ -383,3 +383,11 @@ ci-25
 ``.ci/run`` in a fresh clone of c166628, which records ci-24, with HOME set to an empty folder and the machine
 free: exit 0 after 469 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through detailed
 placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+
+ci-26
+-----
+
+``.ci/run`` in a fresh clone of 3e0ac86, which records routing-14 and views-14, with HOME set to an empty folder
+and the machine free: exit 0 after 518 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
+through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
