@@ -19,7 +19,7 @@ File                     Contents
 ``hornpipe_CORNER.spef`` Parasitics of every routed net at one corner
 ``hornpipe_CORNER.lib``  Timing model of the die at one corner, in func mode
 ``hornpipe_MODE.sdc``    Constraints of one mode as read on the routed design
-``hornpipe_pinout.csv``  Every pad with its side, order, cell, port and pad pin
+``hornpipe_pinout.csv``  Every pad with its side, order, cell, port, pad pin and bond pad
 ``hornpipe_ir_W_NET.*``  Static IR drop map of one workload and rail, binned (``.csv``) and drawn
                          (``.png``)
 ======================== ===========================================================================
@@ -65,8 +65,12 @@ Pinout
 ``hornpipe_pinout.csv`` lists the 63 pads in the plan's order (*Hornpipe-AMB specification*, section Pinout): west
 and east pads from north to south, north and south pads from west to east. Each row gives the pad instance, its cell,
 the port or supply that it carries, the port's direction, the pad's centre and, for a signal pad, the pad pin on
-TopMetal2 that is the port in the LEF and the DEF. The supply pads have no pin rows: their supplies join the core
-ring and the pad ring inside the cells. On rel-13's database (run views-14) the file holds 22 pads on the west and
+TopMetal2 that is the port in the LEF and the DEF. The supply pads have no pin columns: their supplies join the core
+ring and the pad ring inside the cells. The last four columns give the centre and size of the pad's bond pad
+opening. The bond pads exist in the GDS only, so ``scripts/pinout.py`` reads the passivation openings from the GDS
+view and gives each pad the one on its centre line beyond its outer edge; it stops when a pad has none or an
+opening is left over. Each 70 um bond pad has a 65.8 um opening, centred 42 um beyond the pad's outer edge, for
+supply pads too. On rel-13's database (run views-14) the file holds 22 pads on the west and
 east sides, 9 on the north and 10 on the south, in the plan's order on every side.
 
 IR drop maps

@@ -42,9 +42,12 @@ $(VIEWS_DIR)/hornpipe.lef: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
 $(VIEWS_DIR)/hornpipe.v: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
 	$(call run_view,netlist,netlist)
 
-# Pad order, ports and pad pins
-$(VIEWS_DIR)/hornpipe_pinout.csv: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
+# Pad order, ports, pad pins and bond pads
+$(VIEWS_DIR)/hornpipe_pinout.csv: $(VIEWS_SOURCE)/hornpipe.odb $(VIEWS_DIR)/hornpipe.gds flow/views.tcl scripts/pinout.py
 	$(call run_view,pinout,pinout)
+	@$(PYTHON_EXE) scripts/pinout.py $(VIEWS_DIR)/pinout_pads.csv $(VIEWS_DIR)/hornpipe.gds $@ \
+		> $(VIEWS_DIR)/bond_pads.log 2>&1 || { rm -f $@; cat $(VIEWS_DIR)/bond_pads.log; exit 1; }
+	@cat $(VIEWS_DIR)/bond_pads.log
 
 # IR drop maps of each workload and rail, binned from the node voltages of the own IR check
 # The check needs the final netlist's simulated activity, so the maps take its output rather than run it again.

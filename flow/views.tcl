@@ -36,7 +36,7 @@ if {$view eq "lef"} {
     exit
 }
 
-# Pinout: every pad with its side, order, port and pad pin
+# Pinout: every pad with its side, order, port and pad pin, to which scripts/pinout.py adds the bond pads
 # West and east pads run north to south and north and south pads west to east, as in the plan's pinout table.
 if {$view eq "pinout"} {
     set die [$block getDieArea]
@@ -80,7 +80,7 @@ if {$view eq "pinout"} {
         set key [expr {$side in {west east} ? -$y : $x}]
         lappend pads [list $side $key [$inst getName] [$master getName] $port $direction $x $y $pin]
     }
-    set file [open $views_dir/${top}_pinout.csv w]
+    set file [open $views_dir/pinout_pads.csv w]
     puts $file "# Pinout of $top from [file tail $::env(VIEWS_IN)]; written by flow/views.tcl"
     puts $file "side,order,pad,cell,port,direction,x_um,y_um,pin_layer,pin_x0_um,pin_y0_um,pin_x1_um,pin_y1_um"
     set counts {}
