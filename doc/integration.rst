@@ -70,7 +70,7 @@ ring and the pad ring inside the cells. The last four columns give the centre an
 opening. The bond pads exist in the GDS only, so ``scripts/pinout.py`` reads the passivation openings from the GDS
 view and gives each pad the one on its centre line beyond its outer edge; it stops when a pad has none or an
 opening is left over. Each 70 um bond pad has a 65.8 um opening, centred 42 um beyond the pad's outer edge, for
-supply pads too. On rel-13's database (run views-14) the file holds 22 pads on the west and
+supply pads too. On rel-13's database (run views-15) the file holds 22 pads on the west and
 east sides, 9 on the north and 10 on the south, in the plan's order on every side.
 
 IR drop maps

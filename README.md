@@ -53,8 +53,9 @@ Closed:
   antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
 - `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
-  per corner, the pinout, and the IR drop maps of both workloads on both rails, drawn from the own IR check's node
-  voltages. Run on the rel-8 database and on rel-13's, and with the pinout and maps on rel-13's (views-14, 86678f2).
+  per corner, the pinout with every pad's bond pad opening, and the IR drop maps of both workloads on both rails,
+  drawn from the own IR check's node voltages. Run on the rel-8 database and on rel-13's, and with the pinout and
+  maps on rel-13's (views-14, 86678f2; views-15, 64ac563, with the bond pads).
   The BIST maps are in `runs/ir_bist_vdd.png` and `runs/ir_bist_vss.png`.
 
 Open, with the cause of each (details in `runs/release.rst`):
@@ -90,8 +91,9 @@ rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that 
 ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on it, and
 repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
-(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`. views-14 is `make views` from 86678f2
-on rel-13's build, which adds the pinout and IR drop maps, and routing-14 the routing check alone on rel-13's build.
+(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
+86678f2 and 64ac563 on rel-13's build, which add the pinout, the IR drop maps and the bond pads, and routing-14 the
+routing check alone on rel-13's build.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
@@ -123,7 +125,7 @@ on rel-13's build, which adds the pinout and IR drop maps, and routing-14 the ro
 | GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 8dd854a, rel-13 |
 | DRC | clean, no waiver | clean on every deck | met | 8dd854a, rel-13 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
-| Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty), records in `runs/` | met | 86678f2, views-14 |
+| Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 64ac563, views-15 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
 | Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's) |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 6 min 5 s, 7 min 49 s and 8 min 38 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
