@@ -45,7 +45,7 @@ $(VIEWS_DIR)/hornpipe.v: $(VIEWS_SOURCE)/hornpipe.odb flow/views.tcl
 # Pad order, ports, pad pins and bond pads
 $(VIEWS_DIR)/hornpipe_pinout.csv: $(VIEWS_SOURCE)/hornpipe.odb $(VIEWS_DIR)/hornpipe.gds flow/views.tcl scripts/pinout.py
 	$(call run_view,pinout,pinout)
-	@$(PYTHON_EXE) scripts/pinout.py $(VIEWS_DIR)/pinout_pads.csv $(VIEWS_DIR)/hornpipe.gds $@ \
+	@$(or $(PYTHON_EXE),python3) scripts/pinout.py $(VIEWS_DIR)/pinout_pads.csv $(VIEWS_DIR)/hornpipe.gds $@ \
 		> $(VIEWS_DIR)/bond_pads.log 2>&1 || { rm -f $@; cat $(VIEWS_DIR)/bond_pads.log; exit 1; }
 	@cat $(VIEWS_DIR)/bond_pads.log
 
@@ -58,7 +58,7 @@ $(VIEW_IR): $(VIEWS_DIR)/hornpipe_ir_%.csv: $(VIEWS_SOURCE)/hornpipe.odb scripts
 	done
 	@mkdir -p $(@D)
 	@echo "views: ir_$*"
-	@$(PYTHON_EXE) scripts/ir_map.py $(IR_NODES)/$*.csv $(IR_DEF) $(basename $@) > $(VIEWS_DIR)/ir_$*.log 2>&1 \
+	@$(or $(PYTHON_EXE),python3) scripts/ir_map.py $(IR_NODES)/$*.csv $(IR_DEF) $(basename $@) > $(VIEWS_DIR)/ir_$*.log 2>&1 \
 		|| { rm -f $@; tail -5 $(VIEWS_DIR)/ir_$*.log; echo "views: ir_$* failed"; exit 1; }
 	@grep "worst" $(VIEWS_DIR)/ir_$*.log
 
