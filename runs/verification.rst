@@ -391,3 +391,11 @@ ci-26
 ``.ci/run`` in a fresh clone of 3e0ac86, which records routing-14 and views-14, with HOME set to an empty folder
 and the machine free: exit 0 after 518 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
 through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+
+ci-27
+-----
+
+``.ci/run`` in a fresh clone of 454c4d2, the last change to the views' make rules, with HOME set to an empty folder
+and the machine free: exit 0 after 604 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
+through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
