@@ -98,9 +98,9 @@ ci-24           3cf4ca5   placement (CI)     --               --        --      
 ci-25           c166628   placement (CI)     --               --        --      --       not run  --     --
 routing-14      8dd854a   routing check only --               --        --      --       0        --     --
 views-14        86678f2   hand-off views     --               --        --      --       --       --     --
+ci-26           3e0ac86   placement (CI)     --               --        --      --       not run  --     --
 views-15        64ac563   hand-off views     --               --        --      --       --       --     --
 ci-27           454c4d2   placement (CI)     --               --        --      --       not run  --     --
-ci-26           3e0ac86   placement (CI)     --               --        --      --       not run  --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
