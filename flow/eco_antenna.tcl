@@ -1,10 +1,11 @@
-# Antenna ECO on the routed database: a diode beside each gate that the kit's stricter antenna reading marks
+# Antenna ECO on the routed database: a diode beside each gate whose antenna ratio comes near its limit
 #
 # The router's own antenna check passes every net of the routed design, but the kit's antenna deck, with a diode
 # counted only on the layers that join it to the gate, marked one net of rel-8's layout, from hold buffer hold18637
-# to the input of hold19494, at 202.9 times the gate area on Metal1 and Metal2 against 200
-# (scripts/check_pad_antenna.py, run own-checks-12). Each gate below gets an sg13g2_antennanp beside it on its own
-# net. Only the new diodes move in placement, and only the touched nets are routed again.
+# to the input of hold19494, at 202.9 times the gate area on Metal1 and Metal2 against 200, where the router's check
+# reads 199.0 (scripts/check_pad_antenna.py, run own-checks-12). So every gate pin that the router's check puts at
+# 95% or more of a limit gets an sg13g2_antennanp beside it on its own net. Only the new diodes move in placement,
+# and only the touched nets are routed again.
 
 source [file dirname [info script]]/load.tcl
 set_thread_count $::env(THREADS)
@@ -12,15 +13,76 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Gate pins to protect, as instance/pin of the load whose input the deck marked
-set eco_pins {hold19494/A}
+# Gate pins to protect: every pin at 95% or more of any ratio limit in the router's verbose report
+# The deck also counts the Metal1 of the pin, which the router leaves out; on the one net that it marked, that was
+# 1.9% more than the router's figure, and 5% gives room for that.
+set ratio_share 0.95
+set report $out_dir/reports/antenna_eco_antenna_ratios.rpt
+check_antennas -verbose -report_file $report
+set file [open $report r]
+set nets 0
+set pin ""
+set ratio ""
+set worst {}
+while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    switch -glob -- $line {
+        "Net: *" {
+            incr nets
+            set pin ""
+        }
+        "Pin: *" {
+            if {![regexp {^Pin: +(\S+) \(\S+\)$} $line -> pin]} {
+                error "eco_antenna: cannot read '$line' in $report"
+            }
+            set ratio ""
+        }
+        "" -
+        "Layer: *" {
+            set ratio ""
+        }
+        "Partial area ratio: *" -
+        "Cumulative area ratio: *" {
+            set ratio [string trim [string range $line [expr {[string first : $line] + 1}] end]]
+            if {![string is double -strict $ratio]} {
+                error "eco_antenna: cannot read '$line' in $report"
+            }
+        }
+        "Required ratio: *" {
+            set required [lindex [split [string trim [string range $line 15 end]]] 0]
+            if {$ratio eq "" || $pin eq "" || ![string is double -strict $required]} {
+                error "eco_antenna: cannot read '$line' in $report"
+            }
+            if {$required > 0 && $ratio >= $ratio_share * $required} {
+                set share [expr {$ratio / $required}]
+                if {![dict exists $worst $pin] || [dict get $worst $pin] < $share} {
+                    dict set worst $pin $share
+                }
+            }
+            set ratio ""
+        }
+        default {
+            error "eco_antenna: cannot read '$line' in $report"
+        }
+    }
+}
+close $file
+if {$nets == 0} {
+    error "eco_antenna: no nets in $report"
+}
+set eco_pins [lsort [dict keys $worst]]
+puts "ECO: $nets nets read, [llength $eco_pins] gate pins at [expr {round($ratio_share * 100)}]% or more of a limit"
+foreach pin $eco_pins {
+    puts [format "ECO: %s at %.1f%% of its limit" $pin [expr {100.0 * [dict get $worst $pin]}]]
+}
 
 set diode_master [$db findMaster sg13g2_antennanp]
 set touched {}
 set diodes {}
 set index 0
 foreach pin $eco_pins {
-    lassign [split $pin /] inst_name term_name
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
     set inst [$block findInst $inst_name]
     if {$inst == "NULL"} {
         error "eco_antenna: no instance $inst_name"
