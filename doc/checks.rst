@@ -147,8 +147,9 @@ All checks ran on the release run rel-8 (commit a799422), on its final database,
 estimated from placement for the IR check. They ran again with the same results on repro-1 (commit 92f3896), a
 clean rebuild whose databases equal rel-8's, from commit c222f1d on rel-8's build, which adds the pad antenna
 check, and from commit 03835fd on the clean rebuild of release run rel-12, with a relative build folder. They ran
-once more on release run rel-13 (commit 8dd854a), whose antenna ECO stage adds one diode to rel-8's layout, with
-the same figures (own-checks-13).
+once more on release run rel-13 (commit 8dd854a), whose antenna ECO stage adds one diode to rel-8's layout, and on
+release run rel-14 (commit 5526b25), whose ECO stage adds ten by its rule, with the same figures (own-checks-13,
+own-checks-14).
 
 ==================== ===================================================================================
 Check                Result
@@ -164,8 +165,9 @@ Spares               Pass, 675 cells in 45 groups (1.79% of placed cells), every
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
 Pad antennas         Pass, no marker inside the 21 output pads (run pads-1 on rel-8's GDS,
-                     ``runs/release.rst``); on rel-13 no marker anywhere on the die (own-checks-13), where
-                     rel-8 had one core net at 202.9, which the antenna ECO stage repairs
+                     ``runs/release.rst``); on rel-13 and rel-14 no marker anywhere on the die
+                     (own-checks-13, own-checks-14), where rel-8 had one core net at 202.9, which the
+                     antenna ECO stage repairs
 IR drop              Pass, see below
 ==================== ===================================================================================
 

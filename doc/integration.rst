@@ -43,7 +43,7 @@ How the views are made
 
 ``flow/views.tcl`` runs one OpenROAD session for each view, corner and mode. Each corner has a session of its own,
 so that no view takes delays from another corner. With several corners loaded in one session, a fast view would
-carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's and rel-13's views,
+carry the slow corner's clock-to-output and hide hold misses at your level. In rel-8's, rel-13's and rel-14's views,
 ``us_tx_data[0]`` at 2 pF leaves 8.20 ns, 5.04 ns and 3.43 ns after the falling edge of ``us_rx_clk`` in the slow,
 typical and fast models. The GDS is a copy of the back end's stream. The LEF comes from ``write_abstract_lef`` and
 the netlist from ``write_verilog``.
@@ -70,7 +70,7 @@ ring and the pad ring inside the cells. The last four columns give the centre an
 opening. The bond pads exist in the GDS only, so ``scripts/pinout.py`` reads the passivation openings from the GDS
 view and gives each pad the one on its centre line beyond its outer edge; it stops when a pad has none or an
 opening is left over. Each 70 um bond pad has a 65.8 um opening, centred 42 um beyond the pad's outer edge, for
-supply pads too. On rel-13's database (run views-15) the file holds 22 pads on the west and
+supply pads too. On rel-13's and rel-14's databases (runs views-15 and views-16) the file holds 22 pads on the west and
 east sides, 9 on the north and 10 on the south, in the plan's order on every side.
 
 IR drop maps
@@ -83,9 +83,9 @@ netlist's simulated activity. ``scripts/ir_map.py`` bins the solver's node volta
 for each square that holds nodes, the worst and mean drop. The nodes are the Metal1 supply pins of the standard
 cells, the pad ring cells' core supply pins, and one node for each supply pin of a macro, which the solver puts at a
 single point inside the macro, so a macro shows as one or two squares. The picture draws eight equal steps from
-zero to the worst drop, with the macros outlined. On rel-13 the worst drops are 5.92 mV on ``VDD`` and 7.36 mV on
+zero to the worst drop, with the macros outlined. On rel-13 and rel-14 the worst drops are 5.92 mV on ``VDD`` and 7.36 mV on
 ``VSS`` for BIST (0.494% and 0.613% of 1.2 V), and 2.55 mV and 2.90 mV for the sustained workload (0.213% and
-0.242%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (run views-14).
+0.242%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (runs views-14 and views-16).
 
 Caveats
 -------

@@ -8,7 +8,7 @@ macros inside a ring of 63 pads.
 
 ![Routed design](runs/final.png)
 
-*Routed design, run rel-13 (commit 8dd854a; the same picture, byte for byte, as rel-8's), drawn by
+*Routed design, run rel-14 (commit 5526b25; rel-8's picture with the antenna diodes), drawn by
 `scripts/layout_picture.py` from the final DEF: macros red, vault 0 dark blue, vault 1 light blue, upstream receiver
 green, downstream receiver and FIFO logic amber, merge purple, pads grey, fill and decap grey.*
 
@@ -16,15 +16,18 @@ green, downstream receiver and FIFO logic amber, merge purple, pads grey, fill a
 
 The design is **not signed off**. The whole chip runs from RTL to a GDS with pads, bond pads, seal ring and fill by
 `make`, and `signoff run` has been made in full on it in every mode at the slow, typical and fast corners. The
-layout is that of the release run rel-13 (8dd854a): rel-8's layout (a799422) with one antenna diode added by a
+layout is that of the release run rel-14 (5526b25): rel-8's layout (a799422) with ten antenna diodes added by a
 scripted ECO stage on the routed database. Its clock tree stage moves every clock gate beside its registers, its
 repair after routing runs in three sessions (func-mode repair, shift-mode hold repair, and a full re-route with a
-slew and capacitance repair on the global routes), and the antenna ECO then puts a diode beside the one gate that
-the kit's antenna deck, read with diodes counted only on the layers that join them, marked at 202.9 against 200, and
-routes that net alone again. A clean `make gds` of the committed files rebuilt rel-8's layout exactly (repro-1, and
-repro-2 from 47be265), and rel-13's with the ECO (repro-3 from 8dd854a): every stage database the same byte for
-byte, and no difference in the GDS by `strmcmp`. The latest full run of the command, rel-13, was made in a fresh
-clone of 8dd854a on rel-12's stage databases, with the ECO, fill and GDS stages run again, and gave SIGNOFF OPEN:
+slew and capacitance repair on the global routes), and the antenna ECO then puts a diode beside every gate that
+the router's antenna check reads at 95% or more of a limit, and routes those nets alone again. The kit's antenna
+deck, read with diodes counted only on the layers that join them, had marked one such gate of rel-8's layout at
+202.9 against 200, where the router read 199.0. A clean `make gds` of the committed files rebuilt rel-8's layout
+exactly (repro-1, and repro-2 from 47be265), and rel-13's, with one named diode (repro-3 from 8dd854a): every stage
+database the same byte for byte, and no difference in the GDS by `strmcmp`; rel-14's ECO stage, run twice on the
+same database, wrote the same database byte for byte (ant-2). The latest full run of the command, rel-14, was made
+in a fresh clone of 5526b25 on rel-13's stage databases, with the ECO, fill and GDS stages run again, and gave
+SIGNOFF OPEN:
 every target that the command measures is met, in every mode at every corner, and DRC, LVS and antennas pass. The
 one item that is not passed is the routing check's `top_layer` item, which stays on a row of its own in
 `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason
@@ -39,7 +42,7 @@ Closed:
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2).
-- On rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
+- On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
   corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
   drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
@@ -48,30 +51,32 @@ Closed:
   spares, signal layers, TopMetal2 spacing, and IR drop of both workloads. On rel-8's build from c222f1d, all of
   them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1). On
   rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
-  deck absolute paths, without which it had failed there for want of its report. On rel-13, every own check
-  (own-checks-13), with the same figures, and the antenna deck now marks nothing anywhere on the die: the command's
+  deck absolute paths, without which it had failed there for want of its report. On rel-13 and rel-14, every
+  own check (own-checks-13, own-checks-14), with the same figures, and the antenna deck marks nothing anywhere on
+  the die: the command's
   antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
 - `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
   per corner, the pinout with every pad's bond pad opening, and the IR drop maps of both workloads on both rails,
-  drawn from the own IR check's node voltages. Run on the rel-8 database and on rel-13's, and with the pinout and
-  maps on rel-13's (views-14, 86678f2; views-15, 64ac563, with the bond pads).
+  drawn from the own IR check's node voltages. Run on the rel-8 database and on rel-13's, with the pinout and
+  maps on rel-13's (views-14, 86678f2; views-15, 64ac563, with the bond pads), and in full on rel-14's (views-16).
   The BIST maps are in `runs/ir_bist_vdd.png` and `runs/ir_bist_vss.png`.
 
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-13, routing-12, routing-13 and routing-14); it is listed as a fault of the
+  design, tried again on rel-7 to rel-14, routing-12, routing-13 and routing-14); it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
   SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
   outcome is specified and tested (the packet is dropped and counted, its credits return, the host sends it
   again), but not fixed.
-- The antenna ECO stage (`flow/eco_antenna.tcl`) protects the gate that the kit's deck marked on this layout, named
-  as `hold19494/A`. A change ahead of it in the flow makes it stop if that instance is gone, but a new net over the
-  rule would only be printed by `scripts/check_pad_antenna.py`, which fails on markers inside the output pads alone,
-  so after such a change the deck's report is read again and the list renewed.
+- The antenna ECO stage (`flow/eco_antenna.tcl`) protects every gate that the router's antenna check reads at 95% or
+  more of a limit, since the kit's deck read the one net that it marked 1.9% above the router. A net that the deck
+  reads more than 5% above the router would pass the flow and the command, and only be printed by
+  `scripts/check_pad_antenna.py`, which fails on markers inside the output pads alone; its report is read at each
+  release (no marker on rel-14).
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
@@ -93,41 +98,43 @@ repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutan
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
 (seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
 86678f2 and 64ac563 on rel-13's build, which add the pinout, the IR drop maps and the bond pads, and routing-14 the
-routing check alone on rel-13's build.
+routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
+rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
+(own-checks-14) and the views (views-16) on it, and ant-2 its ECO stage run a second time in another folder.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 8dd854a, rel-13 |
-| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 8dd854a, rel-13 and own-checks-13 |
-| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 8dd854a, rel-13 and own-checks-13 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 8dd854a, rel-13 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 8dd854a, rel-13 |
-| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 8dd854a, rel-13 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 8dd854a, rel-13 |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 5526b25, rel-14 |
+| Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
+| Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 5526b25, rel-14 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 5526b25, rel-14 |
+| Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 5526b25, rel-14 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 5526b25, rel-14 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
-| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 8dd854a, rel-13 |
-| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 8dd854a, own-checks-13 |
-| Setup, all modes, slow corner, extracted | no miss | +0.277 ns (shift-mode SPI output +0.315 ns) | met | 8dd854a, rel-13 |
-| Hold, all modes, slow and fast corners | no miss | +0.022 ns (shift, fast corner) | met | 8dd854a, rel-13 |
-| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in every mode; 1.152 ns in shift at the slow corner | met | 8dd854a, rel-13 |
-| Slew and capacitance | Liberty limits | met on every pin | met | 8dd854a, rel-13 |
-| Clock slew | 150 ps | met | met | 8dd854a, rel-13 |
-| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 8dd854a, rel-13 |
-| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route and the antenna ECO; the sign-off routing check finds no rule marker | met | a799422, rel-8; 8dd854a, rel-13 |
-| Antenna | clean | no net over the rule in the command's check; no marker anywhere on the die in the kit's deck with diodes counted only on the layers that join them, which covers the 21 output pads' inputs that the command leaves out (own check) | met | 8dd854a, rel-13 and own-checks-13 |
-| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload); maps in the views | met | 8dd854a, rel-13 and own-checks-13; 86678f2, views-14 |
-| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | 8dd854a, own-checks-13 |
-| Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | 8dd854a, own-checks-13 |
-| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 8dd854a, own-checks-13 |
-| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 8dd854a, own-checks-13 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 8dd854a, own-checks-13 |
-| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 8dd854a, own-checks-13 |
-| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 8dd854a, rel-13 |
-| DRC | clean, no waiver | clean on every deck | met | 8dd854a, rel-13 |
-| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8dd854a, rel-13 |
-| Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 64ac563, views-15 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 8dd854a, rel-13 |
-| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp` | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's) |
+| Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 5526b25, rel-14 |
+| Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 5526b25, own-checks-14 |
+| Setup, all modes, slow corner, extracted | no miss | +0.277 ns (shift-mode SPI output +0.315 ns) | met | 5526b25, rel-14 |
+| Hold, all modes, slow and fast corners | no miss | +0.022 ns (shift, fast corner) | met | 5526b25, rel-14 |
+| Port skew at the port registers | 0.5 ns (1.2 ns in shift) | met in every mode; 1.152 ns in shift at the slow corner | met | 5526b25, rel-14 |
+| Slew and capacitance | Liberty limits | met on every pin | met | 5526b25, rel-14 |
+| Clock slew | 150 ps | met | met | 5526b25, rel-14 |
+| Crossings | every crossing listed and of its scheme | 14 of 14 items | met | 5526b25, rel-14 |
+| Global-route overflow and router violations | 0 | 0 and 0, also after the repair's full re-route and the antenna ECO; the sign-off routing check finds no rule marker | met | a799422, rel-8; 5526b25, rel-14 |
+| Antenna | clean | no net over the rule in the command's check; no marker anywhere on the die in the kit's deck with diodes counted only on the layers that join them, which covers the 21 output pads' inputs that the command leaves out (own check) | met | 5526b25, rel-14 and own-checks-14 |
+| Static IR drop at the peak (BIST), fed at the pads | 1.6% | passes in sign-off; own check 0.494% VDD and 0.613% VSS (BIST, the peak), 0.213% and 0.242% (sustained workload); maps in the views | met | 5526b25, rel-14, own-checks-14 and views-16 |
+| Decap | 5% in every 100 um bin with logic | 7.15% overall, lowest bin 5.65% | met | 5526b25, own-checks-14 |
+| Spares | about 1.5%, a group within 250 um of any logic | 1.79% (675 cells in 45 groups), farthest logic cell 238 um | met | 5526b25, own-checks-14 |
+| Scan | 16 chains, falling-edge flops first, shift on the final netlist | 16 chains of 325 or 326 flops, each starting on a falling-edge flop; every pattern out after its chain's length | met | 5526b25, own-checks-14 |
+| BIST on the final netlist | done and pass | pass after 71,692 cycles | met | 5526b25, own-checks-14 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no violation | met | 5526b25, own-checks-14 |
+| Signals on Metal1 to Metal5 | no wire above Metal5 | none (own check); the command's item counts the bond-pad ports | met by own check; tool row | 5526b25, own-checks-14 |
+| GDS with bond pads, seal ring and fill | density rules met | density deck clean | met | 5526b25, rel-14 |
+| DRC | clean, no waiver | clean on every deck | met | 5526b25, rel-14 |
+| LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 5526b25, rel-14 |
+| Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 64ac563, views-15; 5526b25, views-16 |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 5526b25, rel-14 |
+| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; rel-14's ECO stage repeats byte for byte | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); 5526b25, ant-2 (rel-14's ECO stage, run twice) |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 6 min 5 s to 10 min 4 s, exit 0, with the machine free; 8 min 30 s beside a sign-off run; 6 min 17 s on nine cores beside a clean rebuild; 29 min 53 s held to one core | met | 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
