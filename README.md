@@ -27,10 +27,9 @@ exactly (repro-1, and repro-2 from 47be265), and rel-13's, with one named diode 
 database the same byte for byte, and no difference in the GDS by `strmcmp`; rel-14's ECO stage, run twice on the
 same database, wrote the same database byte for byte (ant-2). The latest full run of the command, rel-14, was made
 in a fresh clone of 5526b25 on rel-13's stage databases, with the ECO, fill and GDS stages run again, and gave
-SIGNOFF OPEN:
-every target that the command measures is met, in every mode at every corner, and DRC, LVS and antennas pass. The
-one item that is not passed is the routing check's `top_layer` item, which stays on a row of its own in
-`signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason
+SIGNOFF OPEN: every target that the command measures is met, in every mode at every corner, and DRC, LVS and
+antennas pass. The one item that is not passed is the routing check's `top_layer` item, which stays on a row of its
+own in `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason
 from a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is
 listed in `doc/plan.rst`, section RTL freeze.
 
@@ -42,8 +41,8 @@ Closed:
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2).
-- On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical and fast
-  corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
+- On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical
+  and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
   drop at the BIST peak, DRC, LVS, antennas, mutants, parasitics, corners, SDC checks, exceptions and crossings.
 - On rel-8, and again on repro-1's clean build, every one of the project's own checks: scan shift through all 16
@@ -53,8 +52,7 @@ Closed:
   rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
   deck absolute paths, without which it had failed there for want of its report. On rel-13 and rel-14, every
   own check (own-checks-13, own-checks-14), with the same figures, and the antenna deck marks nothing anywhere on
-  the die: the command's
-  antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
+  the die: the command's antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
 - `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
   per corner, the pinout with every pad's bond pad opening, and the IR drop maps of both workloads on both rails,
@@ -66,8 +64,8 @@ Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
   design, tried again on rel-7 to rel-14, routing-12, routing-13 and routing-14); it is listed as a fault of the
-  command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run can give is
-  SIGNOFF OPEN, not SIGNOFF PASS.
+  command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run
+  can give is SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
   outcome is specified and tested (the packet is dropped and counted, its credits return, the host sends it
