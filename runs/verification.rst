@@ -399,3 +399,12 @@ ci-27
 ``.ci/run`` in a fresh clone of 454c4d2, the last change to the views' make rules, with HOME set to an empty folder
 and the machine free: exit 0 after 604 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
 through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+
+ci-28
+-----
+
+``.ci/run`` in a fresh clone of 8050902, after rel-14's records, with HOME set to an empty folder, beside a clean
+rebuild on six cores: exit 0 after 571 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
+through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
