@@ -408,3 +408,11 @@ ci-28
 rebuild on six cores: exit 0 after 571 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran
 through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
 
+
+ci-29
+-----
+
+``.ci/run`` in a fresh clone of d55e3ab, the session's last records, with HOME set to an empty folder and the
+machine free: exit 0 after 475 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through
+detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
