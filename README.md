@@ -140,8 +140,9 @@ rel-13's stage databases with the ECO, fill and GDS stages run again, the comman
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI entry: installs what it uses and runs the test command, `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator) |
+| `make seeds` | The twelve chip testbench runs at seeds 2 to 17 (`tests/run_seeds.sh`); the command's runs take seed 1 |
 | `make model` | The Murphi link and vault models (Rumur; outside CI) |
 | `make place` | Synthesis to detailed placement in `build/flow/` |
 | `make gds` | The back end from the clock tree to the final GDS in `build/flow/final/` |
