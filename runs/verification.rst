@@ -416,3 +416,32 @@ ci-29
 machine free: exit 0 after 475 s. Design, bench (17 of 17 items), coverage and mutants pass, the flow ran through
 detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
 
+
+
+seeds-3
+-------
+
+4c223f2 adds ``tests/run_seeds.sh`` and ``make seeds``, which ``make ci`` now runs, so that every landing runs the
+twelve chip testbench runs at seeds 2 to 17 as well as the command's seed 1. The script builds the chip bench once,
+runs every test at every seed four at a time with a 300 s time-out, and counts a run as passed only with exit code
+0, ``BENCH PASS`` as its last line and no ``BENCH FAIL`` or ``%Error`` in its log. A missing verdict counts as a
+failure. ``make seeds`` on 4c223f2, with the bench already built in the build folder, took 60 s::
+
+    seed sweep: seeds 2 to 17 of 12 runs, 4 at a time, 300 s time-out
+    workload    16 of 16 seeds passed
+    ...
+    test_mode   16 of 16 seeds passed
+    seed sweep passed: 192 runs
+
+A build from an empty folder took 4 min 20 s beside a clean rebuild. The script was seen to fail on two bad inputs.
+On a copy of the RTL with the occupancy term taken out of ``us_rx``'s overflow test (the hand mutant of r26-case),
+``credits`` failed at seeds 2 and 3 with the errors of r26-case, while ``workload`` passed::
+
+    credits seed 2 FAILED (exit 0), see .../logs/credits.2.log
+    credits seed 3 FAILED (exit 0), see .../logs/credits.3.log
+    seed sweep FAILED: 2 of 4 runs
+
+With a 1 s time-out, ``resets`` at seed 2 was stopped and counted (``FAILED (exit 124)``) and the script exited 1.
+Since 5ece198 changed the bench, seeds 2 to 17 had been run for ``resets`` alone (seeds-1), and the other runs at
+seeds 232 to 2331. The sweep mainly guards against a later bench or RTL change that passes at seed 1 alone. The BIST
+fault bench takes no seed and is not in it.

@@ -40,7 +40,7 @@ Closed:
   19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
   release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
-  each of the twelve runs pass (seeds-2).
+  each of the twelve runs pass (seeds-2). `make ci` runs the twelve runs at seeds 2 to 17 too (seeds-3, 4c223f2).
 - On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical
   and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
@@ -63,7 +63,7 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-14, routing-12, routing-13 and routing-14); it is listed as a fault of the
+  design, tried again on rel-7 to rel-14 and routing-12 to routing-15); it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run
   can give is SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
@@ -94,11 +94,12 @@ rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that 
 ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on it, and
 repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
-(seeds-1, seeds-2) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
+(seeds-1, seeds-2, seeds-3) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
 86678f2 and 64ac563 on rel-13's build, which add the pinout, the IR drop maps and the bond pads, and routing-14 the
 routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
 rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
 (own-checks-14) and the views (views-16) on it, and ant-2 its ECO stage run a second time in another folder.
+routing-15 is the routing check alone on rel-14's build.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
