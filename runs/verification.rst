@@ -445,3 +445,12 @@ With a 1 s time-out, ``resets`` at seed 2 was stopped and counted (``FAILED (exi
 Since 5ece198 changed the bench, seeds 2 to 17 had been run for ``resets`` alone (seeds-1), and the other runs at
 seeds 232 to 2331. The sweep mainly guards against a later bench or RTL change that passes at seed 1 alone. The BIST
 fault bench takes no seed and is not in it.
+
+
+ci-30
+-----
+
+``.ci/run`` in a fresh clone of d907ba2, the first commit whose ``make ci`` runs the seed sweep, with HOME set to an
+empty folder, beside a clean ``make signoff`` on eight threads: exit 0 after 873 s. Design, bench (17 of 17 items),
+coverage and mutants pass, the seed sweep passed its 192 runs, the flow ran through detailed placement, the
+floorplan and scan check passed every item and ``signoff run --early`` passed.
