@@ -454,3 +454,36 @@ ci-30
 empty folder, beside a clean ``make signoff`` on eight threads: exit 0 after 873 s. Design, bench (17 of 17 items),
 coverage and mutants pass, the seed sweep passed its 192 runs, the flow ran through detailed placement, the
 floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+
+proof-1
+-------
+
+The command's control survivor (mutant 91 of its draw) sets the condition of ``fresh_q <= 1'b1`` in ``link_tx`` to
+0 in the logic of ``returned_sent_q`` alone, so the sent count loads at every tail end, also while the link is down
+or an INIT answer starts. signoff-tbmut and ci-5 reasoned it unobservable. b1479f6 adds ``make proofs``
+(``tests/run_proofs.sh``), which ``make ci`` runs: it writes the mutant from ``rtl/link_tx.sv`` and stops if the
+block it rewrites is not found once, and SBY proves by k-induction (depth 4, smtbmc on z3, both clock edges
+modelled) that the mutant's outputs equal the design's from a reset on, for every input sequence. The induction
+holds every register equal, and the sent count equal wherever the fresh flag is clear. The proof covers the
+module, and so every instance of it, not only the downstream transmitter's. On b1479f6 (28 s)::
+
+    [sent_count_equiv] summary: engine_0 (smtbmc z3) returned pass for basecase
+    [sent_count_equiv] summary: engine_0 (smtbmc z3) returned pass for induction
+    [sent_count_equiv] summary: successful proof by k-induction.
+    proofs passed
+
+It was seen to fail on two bad inputs in a scratch copy. With the mutant's ``fresh_q <= 1'b1`` also taken out, the
+base case passed to depth 4 and the induction failed, and the script exited 1 on the undecided result::
+
+    [sent_count_equiv] summary: engine_0 (smtbmc z3) returned FAIL for induction
+    [sent_count_equiv] DONE (UNKNOWN, rc=4)
+    proofs FAILED: sent_count_equiv (exit 4), see .../sent_count_equiv.log
+
+With the sent-count line of ``rtl/link_tx.sv`` changed, the script stopped before the proof with ``proofs FAILED:
+mutant not written``. A first try with ABC's PDR on the two copies alone, without the register equalities, had not
+converged after 24 frames and was stopped. The other three survivors of the chip testbench (word 3 load of a
+response slot, reset of the published pointer's second synchronizer stage, the FIFO macro's BIST write clock
+inverted) depend on how the surrounding units drive their module, so they have no proof and stand as reasoned
+under signoff-tbmut. The command's own proof of mutant 91 runs ABC on the whole chip under a 20 s CPU limit, and
+in rel-14's run it left an empty log, so the command still counts the mutant as a survivor.

@@ -38,7 +38,8 @@ Closed:
 - The specification, the protocol models (both pass), the RTL of every unit at full size, the testbench's twelve
   runs and the BIST fault bench's two, with coverage (99.4% of lines, 98.4% of branches) and mutants (27 of 30,
   19 of 20 in control logic; 99.3%, 98.2% and 26 of 30 by the chip testbench alone, which is what binds at a
-  release). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
+  release). The one control survivor is proven equal to the design at its outputs by an SBY proof that `make ci`
+  runs (proof-1, b1479f6). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2). `make ci` runs the twelve runs at seeds 2 to 17 too (seeds-3, 4c223f2).
 - On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical
@@ -94,7 +95,7 @@ rebuild of its layout, rel-9, rel-10 and rel-11 the command's full runs on that 
 ECO, fill and GDS stages run again, the command's full run, the own checks (own-checks-13) and the views on it, and
 repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
-(seeds-1, seeds-2, seeds-3) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
+(seeds-1, seeds-2, seeds-3), the mutant proof (proof-1) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
 86678f2 and 64ac563 on rel-13's build, which add the pinout, the IR drop maps and the bond pads, and routing-14 the
 routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
 rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
@@ -109,7 +110,7 @@ routing-15 is the routing check alone on rel-14's build.
 | Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2 | met | 5526b25, rel-14 |
 | Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim) | met | 5526b25, rel-14 |
 | Line and branch coverage | 90% | 99.4% of lines and 98.4% of branches (99.3% and 98.2% by the chip testbench alone) | met | 5526b25, rel-14 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone) | met | 5526b25, rel-14 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof | met | 5526b25, rel-14; b1479f6, proof-1 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 5526b25, rel-14 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 5526b25, own-checks-14 |
@@ -141,9 +142,10 @@ routing-15 is the routing check alone on rel-14's build.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI entry: installs what it uses and runs the test command, `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep, the mutant proof, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator) |
 | `make seeds` | The twelve chip testbench runs at seeds 2 to 17 (`tests/run_seeds.sh`); the command's runs take seed 1 |
+| `make proofs` | The SBY proof that the surviving control mutant of `link_tx` is equal to the design (`tests/run_proofs.sh`) |
 | `make model` | The Murphi link and vault models (Rumur; outside CI) |
 | `make place` | Synthesis to detailed placement in `build/flow/` |
 | `make gds` | The back end from the clock tree to the final GDS in `build/flow/final/` |
