@@ -487,3 +487,13 @@ response slot, reset of the published pointer's second synchronizer stage, the F
 inverted) depend on how the surrounding units drive their module, so they have no proof and stand as reasoned
 under signoff-tbmut. The command's own proof of mutant 91 runs ABC on the whole chip under a 20 s CPU limit, and
 in rel-14's run it left an empty log, so the command still counts the mutant as a survivor.
+
+
+ci-31
+-----
+
+``.ci/run`` in a fresh clone of 0438272, the first commit whose ``make ci`` runs the mutant proof, with HOME set to
+an empty folder, beside a clean ``make signoff`` on eight threads: exit 0 after 734 s. Design, bench (17 of 17
+items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant proof passed by k-induction, the
+flow ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early``
+passed.
