@@ -668,6 +668,23 @@ module hornpipe_tb;
         if (board.pending_local() < 30) fail("responses left the chip without upstream credits");
         u_host.hold = 1'b0;
         drain();
+
+        // Each bank in turn fills its vault's response slots and then the whole window with 2- and 3-word reads,
+        // so that every window entry becomes the oldest read of that bank while its length is picked.
+        progress("windows full of 2- and 3-word reads on each bank while credits are zero");
+        for (int v = 0; v < 2; v++) begin
+            for (int b = 0; b < 2; b++) begin
+                for (int n = 0; n < 12; n++) issue(make_request(CMD_WRITE, CUBE, 1'(v), 1'(b), 10'(200 + 4 * n), 3'd4));
+                drain();
+                fill_host_credits();
+                for (int n = 0; n < 12; n++) issue(make_request(CMD_READ, CUBE, 1'(v), 1'(b), 10'(200 + 4 * n), 3'(n % 2 + 2)));
+                for (int i = 0; i < 2000 && u_host.port.tx_queue.size() > 0; i++) cycles(1);
+                cycles(100);
+                if (board.pending_local() < 12) fail("responses left the chip without upstream credits");
+                u_host.hold = 1'b0;
+                drain();
+            end
+        end
         check_credits(1'b1);
     endtask
 
@@ -1765,6 +1782,27 @@ module hornpipe_tb;
         read_register(REG_STATUS, value);
         if (!value[7]) fail("STATUS does not show bist_mode");
         if (value[2]) fail("full BIST reports done far too early");
+
+        // Wait for done on us_tx_data[0], with the frames and the other data bits low all the way
+        progress("full BIST from the bist_mode pin, done and pass on us_tx_data[1:0]");
+        started = $realtime;
+        while (us_tx_data[0] !== 1'b1 && in_cycles($realtime - started) < 8 * BIST_BACKGROUND_CYCLES) begin
+            @(posedge us_rx_clk);
+            if (us_tx_frame !== 1'b0 || ds_tx_frame !== 1'b0)
+                fail($sformatf("frame outputs us %b ds %b while the full BIST runs", us_tx_frame, ds_tx_frame));
+            if (us_tx_data[7:2] !== 6'd0)
+                fail($sformatf("us_tx_data %b while the full BIST runs", us_tx_data));
+        end
+        progress($sformatf("full BIST done after about %0.0f more cycles, us_tx_data %b",
+                           in_cycles($realtime - started), us_tx_data));
+        if (us_tx_data[0] !== 1'b1) fail("full BIST never showed done on us_tx_data[0]");
+        if (in_cycles($realtime - started) < 6.5 * BIST_BACKGROUND_CYCLES)
+            fail("full BIST finished before seven backgrounds could run");
+        repeat (4) @(posedge us_rx_clk);
+        if (us_tx_data !== 8'h03) fail($sformatf("us_tx_data %b after the full BIST, expected done and pass", us_tx_data));
+        if (us_tx_frame !== 1'b0 || ds_tx_frame !== 1'b0) fail("frame outputs high after the full BIST");
+        expect_register(REG_STATUS, 16'h008C, 16'h008C, "STATUS after the full BIST");
+        expect_register(REG_BIST_FAIL, 16'h03FF, 16'h0000, "BIST_FAIL after the full BIST");
         rst_n = 1'b0;
         bist_mode = 1'b0;
         model.forget_cube(CUBE);
@@ -1870,7 +1908,7 @@ module hornpipe_tb;
         if ($value$plusargs("test=%s", text)) test_name = text;
         if ($value$plusargs("seed=%d", seed)) begin end
         if ($value$plusargs("period_ns=%s", text)) period = text.atoreal();
-        if (test_name == "resets" || test_name == "stale_init") watchdog_ns = 2_000_000.0;
+        if (test_name == "resets" || test_name == "stale_init" || test_name == "bist") watchdog_ns = 2_000_000.0;
         void'($urandom(seed));
         if ($test$plusargs("trace")) begin
             u_host.port.trace = 1'b1;
