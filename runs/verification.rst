@@ -497,3 +497,76 @@ an empty folder, beside a clean ``make signoff`` on eight threads: exit 0 after 
 items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant proof passed by k-induction, the
 flow ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early``
 passed.
+
+
+mutants-4 and func-3
+--------------------
+
+The command draws its mutants from each expression's text, and ``--seed N`` gives another draw for a review. Two such
+draws were run with ``signoff run signoff/hornpipe.toml --only mutants --seed N -j 4``, each of 30 mutants over all
+modules and 20 in control logic. On the bench of d01dc96, seed 2 left three survivors over all modules (90%) and
+one control mutant set aside by the command's rule (95%)::
+
+    note: survivor 2 (all): rtl/vault_window.sv:241: bit 1 of 'read_len[side] | len[entry]' stuck at 0, in the
+          logic of u_core.u_vault1.u_bank1.read_len (Yosys's $or, pin Y, bit 1 of 3)
+    note: survivor 6 (all): rtl/hornpipe_core.sv:531: '~bist_mode' stuck at 1, in the logic of u_core.ds_tx_frame
+    note: survivor 17 (all): rtl/lib/reset_sync.sv:15: u_core.u_spi_regs.u_shifter.test_mode stuck at 0 in
+          'rst_async_n | test_mode', in the logic of u_core.u_rst_core.async_n
+
+Survivor 2 drops a length bit of the oldest read in one window entry and those before it on vault 1 bank 1. The
+ordering run sent only eight 2- or 3-word reads to that bank, and none of them was picked from those entries.
+a3a644f adds a case to the ordering run in which each bank in turn holds its vault's two response slots with
+credits at zero and fills the whole window with twelve 2- and 3-word reads, so that every entry becomes the oldest
+read of that bank. On a3a644f, seed 2 catches survivor 2 in the ordering run (93.3%).
+
+Seed 3, on the bench with the ordering case alone, left survivors 9, 13 and 17 over all modules (90%) and 91 and
+101 in control logic (90%). Survivor 17 holds the BIST result gate closed, so ``us_tx_data[1:0]`` never shows done
+and pass in BIST mode. The bist run had watched the pin for only 400 cycles after reset. a3a644f makes it wait for
+the full BIST started by the pin (70,947 cycles), with both frames and ``us_tx_data[7:2]`` low throughout, and
+expect ``us_tx_data`` to read 0x03, STATUS to show done, pass and ``bist_mode``, and BIST_FAIL to read zero. On
+a3a644f, seed 3 catches survivor 17 in the bist run (93.3% over all modules, 90% in control logic).
+
+These survivors remain, over both draws:
+
+========== ============================================== ==========================================================
+Draw       Mutant                                         Status
+========== ============================================== ==========================================================
+2, all 6   ``~bist_mode`` term of ``ds_tx_frame`` stuck   Reasoned unobservable: ``bist_mode`` is static, and the
+           at 1                                           transmitter sends no frame in the two cycles before the
+                                                          synchronized copy arrives after reset
+2, all 17  ``test_mode`` term of the core reset           Reasoned unobservable: in test mode the synchronizer's
+           synchronizer's asynchronous reset stuck at 0   output is bypassed, and ``test_mode`` is static
+3, all 9   ``fifo_active`` never set, so a downstream     Not caught. The resets run makes one downstream link reset
+           link reset does not wait for a FIFO packet     in mid-traffic and takes any answer to a foreign request
+           that the merge has started                     in flight as stale, unchecked. A trial bench with six
+                                                          resets at spaced points and stale READ_RESP data checked
+                                                          still passed on a copy of the RTL with ``fifo_active``
+                                                          tied low, so it was not kept. A reset timed into a FIFO
+                                                          packet is needed
+3, all 13  Reset of the SPI request synchronizer's second Reasoned as signoff-tbmut's survivor of the published
+           stage                                          pointer's second stage
+3, ctl 91  ``open_queued_q`` inverted in ``us_rx``'s      Not analysed
+           start of an open forward
+3, ctl 101 ``discard_q`` stuck at 0 in the downstream     Partly reasoned: after a bad length the packet is already
+           receiver                                       dropped and counted and ``keep_q`` is clear, so later
+                                                          beats neither write the FIFO nor count again. Not proven
+========== ============================================== ==========================================================
+
+func-3 is ``signoff run signoff/hornpipe.toml --only design,bench,coverage,mutants,gatesim -D build=<rel-14's
+build> -j 4`` on a3a644f, so that the new bench also runs on rel-14's synthesized and final netlists (750 s)::
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  coverage     3 of 3 items passed, 322 s
+            note: lines: 99.8% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+    PASS  bench        17 of 17 items passed, 343 s
+    PASS  gatesim      24 of 24 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 750 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_read_interval_cycles=48 bench_passthrough_latency_cycles=3.5 bench_read_latency_cycles=5.5
+             bench_bist_start_ns=19495 bench_bist_end_ns=1.206e+05 ... lines_percent=99.804
+             branches_percent=99.19 mutants_percent=90 control_mutants_percent=95
+
+The seed-1 draw, which binds, keeps the survivors 9, 24, 25 and 91 of signoff-tbmut and ci-5. The BIST window of
+the power workload is unchanged, since the new BIST case comes after it.
