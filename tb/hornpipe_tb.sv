@@ -1572,6 +1572,31 @@ module hornpipe_tb;
         traffic_on = 1'b0;
         drain();
 
+        // Sixteen foreign reads return as 6-word responses that leave the FIFO back to back, and the reset request
+        // lands among them, so it must wait for the packet that the merge has started
+        for (int n = 0; n < 16; n++) issue(make_request(CMD_WRITE, 3'd3, 1'(n), 1'(n >> 1), 10'(100 + 4 * n), 3'd4));
+        drain();
+        for (int round = 0; round < 3; round++) begin
+            progress($sformatf("downstream link reset while responses leave the FIFO, round %0d", round));
+            for (int n = 0; n < 16; n++)
+                issue_uncertain(make_request(CMD_READ, 3'd3, 1'(n), 1'(n >> 1), 10'(100 + 4 * n), 3'd4));
+            cycles(16 * round);
+            board.make_stale(1'b1);
+            reset_downstream_link();
+            for (int i = 0; i < 20; i++) begin
+                read_register(REG_CONTROL, value);
+                if (!value[0]) break;
+            end
+            if (value[0]) fail("CONTROL bit 0 stays set");
+            for (int i = 0; i < 20; i++) begin
+                read_register(REG_STATUS, value);
+                if (value[1]) break;
+            end
+            if (!value[1]) fail("downstream link not up again after its reset");
+            drain();
+            board.clear_stale();
+        end
+
         progress("SPI frames cut short at every bit");
         traffic_on = 1'b1;
         write_register(REG_SCRATCH, 16'h1234);

@@ -98,6 +98,22 @@ package scoreboard_pkg;
             return count;
         endfunction
 
+        // A reset may lose a foreign response in flight, but one that arrives must be whole: a READ_RESP for a
+        // foreign READ carries the words that were known when the READ was sent
+        function void check_stale(packet_t response, entry_t entry);
+            if (model.is_local(entry.request) || response.command != CMD_READ_RESP) return;
+            if (entry.response.command != CMD_READ_RESP || response.length != entry.response.length ||
+                response.address != entry.response.address) begin
+                report_error($sformatf("stale %s does not answer %s", describe(response), describe(entry.request)));
+                return;
+            end
+            for (int i = 0; i < int'(response.length); i++) begin
+                if (entry.known[i] && response.data[i] != entry.response.data[i])
+                    report_error($sformatf("stale %s word %0d is %h, expected %h", describe(response), i,
+                                           response.data[i], entry.response.data[i]));
+            end
+        endfunction
+
         function void check(packet_t response);
             entry_t entry;
             packet_t expected;
@@ -110,6 +126,7 @@ package scoreboard_pkg;
             outstanding.delete(response.tag);
             if (entry.stale) begin
                 stale_answers++;
+                check_stale(response, entry);
                 return;
             end
             checked++;
