@@ -570,3 +570,13 @@ build> -j 4`` on a3a644f, so that the new bench also runs on rel-14's synthesize
 
 The seed-1 draw, which binds, keeps the survivors 9, 24, 25 and 91 of signoff-tbmut and ci-5. The BIST window of
 the power workload is unchanged, since the new BIST case comes after it.
+
+
+ci-32
+-----
+
+``.ci/run`` in a fresh clone of 65a3ebd, the first commit with the new ordering and bist cases, with HOME set to an
+empty folder, beside a clean ``make signoff``, the command's function checks and two mutant draws: exit 0 after
+986 s. Design, bench (17 of 17 items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant
+proof passed, the flow ran through detailed placement, the floorplan and scan check passed every item and
+``signoff run --early`` passed.
