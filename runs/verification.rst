@@ -536,13 +536,10 @@ Draw       Mutant                                         Status
                                                           synchronized copy arrives after reset
 2, all 17  ``test_mode`` term of the core reset           Reasoned unobservable: in test mode the synchronizer's
            synchronizer's asynchronous reset stuck at 0   output is bypassed, and ``test_mode`` is static
-3, all 9   ``fifo_active`` never set, so a downstream     Not caught. The resets run makes one downstream link reset
-           link reset does not wait for a FIFO packet     in mid-traffic and takes any answer to a foreign request
-           that the merge has started                     in flight as stale, unchecked. A trial bench with six
-                                                          resets at spaced points and stale READ_RESP data checked
-                                                          still passed on a copy of the RTL with ``fifo_active``
-                                                          tied low, so it was not kept. A reset timed into a FIFO
-                                                          packet is needed
+3, all 9   ``fifo_active`` never set, so a downstream     Caught since 7aa03b1 (mutants-5). The resets run had
+           link reset does not wait for a FIFO packet     made one downstream link reset in mid-traffic and
+           that the merge has started                     taken any answer to a foreign request in flight as
+                                                          stale, unchecked
 3, all 13  Reset of the SPI request synchronizer's second Reasoned as signoff-tbmut's survivor of the published
            stage                                          pointer's second stage
 3, ctl 91  ``open_queued_q`` inverted in ``us_rx``'s      Not analysed
@@ -580,3 +577,37 @@ empty folder, beside a clean ``make signoff``, the command's function checks and
 986 s. Design, bench (17 of 17 items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant
 proof passed, the flow ran through detailed placement, the floorplan and scan check passed every item and
 ``signoff run --early`` passed.
+
+
+mutants-5, func-4 and seeds-4
+-----------------------------
+
+The interface says that a downstream link reset waits until the merge has finished any FIFO packet that it has
+started. 7aa03b1 adds three rounds to the resets run in which sixteen foreign 4-word reads of written words return
+as 6-word responses that leave the FIFO back to back, with the reset requested among them, and makes the
+scoreboard check a stale READ_RESP for a foreign READ: it may be lost, but one that arrives must carry the words
+that were known when the READ was sent. A first trial, with six resets in random traffic at spaced points and the
+same check, had passed on a copy of the RTL with the merge's ``fifo_active`` tied low, and was not kept. With the
+responses back to back, that copy fails in the first round, while the design passes::
+
+    324845.0 ns [resets] downstream link reset while responses leave the FIFO, round 0
+    ERROR 328515.0 ns scoreboard: stale READ_RESP cube 3 len 4 v1 b0 addr 120 tag 93 word 0 is 0000000000000000,
+          expected 89f9b138b641e0b2
+    ERROR 328595.0 ns host: idle beat carries 17
+
+The seed-3 review draw on 7aa03b1 (mutants-5) catches survivor 9 in the resets run: 29 of 30 over all modules
+(96.7%), with survivor 13 left, and 18 of 20 in control logic, with 91 and 101 left. For survivor 91
+(``open_queued_q`` inverted in ``us_rx``), a trial case in the errors run sent four pairs of foreign writes back to
+back with the second of each pair failing its CRC and checked the credits after the keepalive NULLs. It passed on
+the design and on a copy of the RTL with the mutant, so it was not kept, and the survivor stays unanalysed. The
+same trial first failed on the design when it checked the credits only 250 cycles after the traffic: the counts
+that the failed packets carried are lost with them, and both links' credits came back only with the keepalive
+NULLs, as the interface describes.
+
+func-4 is the command's function checks on 7aa03b1 with rel-14's netlists, as func-3 (801 s): design, bench (17 of
+17 items), coverage (99.80% of lines and 99.39% of branches by the chip testbench alone), gatesim (24 of 24 items)
+and mutants (90% and 95%, with the seed-1 survivors 9, 24, 25 and 91) pass.
+
+seeds-4 is ``tests/run_seeds.sh`` on 7aa03b1's bench: all twelve runs at seeds 2 to 17 (192 runs), and ``resets``,
+``errors`` and ``credits`` at seeds 18 to 117 (300 runs), all passed, so the stale check finds nothing on the
+design at those seeds.

@@ -37,9 +37,10 @@ Closed:
 
 - The specification, the protocol models (both pass), the RTL of every unit at full size, the testbench's twelve
   runs and the BIST fault bench's two, with coverage and mutants (27 of 30, 19 of 20 in control logic; 26 of 30 by
-  the chip testbench alone, which is what binds at a release). Since a3a644f the bench also fills each bank's
-  window with 2- and 3-word reads and runs the full BIST from the `bist_mode` pin, which two review draws of the
-  mutants showed missing (mutants-4), and covers 99.8% of lines and 99.2% of branches alone (func-3). The one control survivor is proven equal to the design at its outputs by an SBY proof that `make ci`
+  the chip testbench alone, which is what binds at a release). Since a3a644f and 7aa03b1 the bench also fills each
+  bank's window with 2- and 3-word reads, runs the full BIST from the `bist_mode` pin, and times downstream link
+  resets into responses leaving the FIFO with stale read data checked, which two review draws of the mutants
+  showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4). The one control survivor is proven equal to the design at its outputs by an SBY proof that `make ci`
   runs (proof-1, b1479f6). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
   command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2). `make ci` runs the twelve runs at seeds 2 to 17 too (seeds-3, 4c223f2).
@@ -80,11 +81,11 @@ Open, with the cause of each (details in `runs/release.rst`):
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
-- Review draws of the command's mutants at seeds 2 and 3 (mutants-4) leave survivors that no test catches: a
-  downstream link reset that does not wait for a FIFO packet that the merge has started (the bench does not time a
-  reset into one), and a control mutant in each receiver that has not been analysed in full. Three more are
-  reasoned unobservable under the static `bist_mode` and `test_mode` pins and the reset order. The seed-1 draw,
-  which binds, passes.
+- Review draws of the command's mutants at seeds 2 and 3 (mutants-4, mutants-5) leave two control mutants that no
+  test catches and that have not been analysed in full, one in each receiver (`open_queued_q` in `us_rx`,
+  `discard_q` in the downstream receiver's link logic); a trial case for the first did not catch it. Three more
+  are reasoned unobservable under the static `bist_mode` and `test_mode` pins and the reset order. The seed-1
+  draw, which binds, passes.
 - The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
@@ -102,7 +103,7 @@ ECO, fill and GDS stages run again, the command's full run, the own checks (own-
 repro-3 its clean rebuild from an empty build folder (`runs/release.rst`). mutants-3 is the command's bench,
 coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R26 case (r26-case), the seed sweeps
 (seeds-1, seeds-2, seeds-3), the mutant proof (proof-1), the review draws of the mutants
-(mutants-4), the function checks on the current bench (func-3) and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
+(mutants-4, mutants-5), the function checks on the newer benches (func-3, func-4), seeds-4 and the CI runs are recorded in `runs/verification.rst`. views-14 and views-15 are `make views` from
 86678f2 and 64ac563 on rel-13's build, which add the pinout, the IR drop maps and the bond pads, and routing-14 the
 routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
 rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
@@ -114,10 +115,10 @@ routing-15 is the routing check alone on rel-14's build.
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 5526b25, rel-14 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the current bench | met | 5526b25, rel-14; a3a644f, func-3 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the current bench on rel-14's netlists | met | 5526b25, rel-14; a3a644f, func-3 |
-| Line and branch coverage | 90% | 99.8% of lines and 99.2% of branches by the chip testbench alone with the current bench (99.3% and 98.2% at rel-14) | met | a3a644f, func-3; 5526b25, rel-14 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2 and 3: 28 of 30 / 19 of 20 and 28 of 30 / 18 of 20 | met | 5526b25, rel-14; a3a644f, func-3 and mutants-4; b1479f6, proof-1 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the current bench, and at seeds 2 to 17 | met | 5526b25, rel-14; 7aa03b1, func-4 and seeds-4 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the current bench on rel-14's netlists | met | 5526b25, rel-14; 7aa03b1, func-4 |
+| Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone with the current bench (99.3% and 98.2% at rel-14) | met | 7aa03b1, func-4; 5526b25, rel-14 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2 and 3: 28 of 30 / 19 of 20 and 29 of 30 / 18 of 20 | met | 5526b25, rel-14; 7aa03b1, func-4 and mutants-5; a3a644f, mutants-4; b1479f6, proof-1 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 5526b25, rel-14 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 5526b25, own-checks-14 |
