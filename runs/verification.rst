@@ -611,3 +611,12 @@ and mutants (90% and 95%, with the seed-1 survivors 9, 24, 25 and 91) pass.
 seeds-4 is ``tests/run_seeds.sh`` on 7aa03b1's bench: all twelve runs at seeds 2 to 17 (192 runs), and ``resets``,
 ``errors`` and ``credits`` at seeds 18 to 117 (300 runs), all passed, so the stale check finds nothing on the
 design at those seeds.
+
+
+ci-33
+-----
+
+``.ci/run`` in a fresh clone of 2d85415, the first commit with the timed downstream link resets in the bench, with
+HOME set to an empty folder, beside the own checks of a clean ``make signoff``: exit 0 after 971 s. Design, bench
+(17 of 17 items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant proof passed, the flow
+ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
