@@ -25,7 +25,9 @@ deck, read with diodes counted only on the layers that join them, had marked one
 202.9 against 200, where the router read 199.0. A clean `make gds` of the committed files rebuilt rel-8's layout
 exactly (repro-1, and repro-2 from 47be265), and rel-13's, with one named diode (repro-3 from 8dd854a): every stage
 database the same byte for byte, and no difference in the GDS by `strmcmp`; rel-14's ECO stage, run twice on the
-same database, wrote the same database byte for byte (ant-2). The latest full run of the command, rel-14, was made
+same database, wrote the same database byte for byte (ant-2). A clean `make signoff` of d01dc96, which holds
+rel-14's design and flow, rebuilt rel-14's layout in the same way and gave rel-14's sign-off report, own-check
+figures and, with `make views`, its hand-off views (repro-5). The latest full run of the command, rel-14, was made
 in a fresh clone of 5526b25 on rel-13's stage databases, with the ECO, fill and GDS stages run again, and gave
 SIGNOFF OPEN: every target that the command measures is met, in every mode at every corner, and DRC, LVS and
 antennas pass. The one item that is not passed is the routing check's `top_layer` item, which stays on a row of its
@@ -54,7 +56,7 @@ Closed:
   them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1). On
   rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
   deck absolute paths, without which it had failed there for want of its report. On rel-13 and rel-14, every
-  own check (own-checks-13, own-checks-14), with the same figures, and the antenna deck marks nothing anywhere on
+  own check (own-checks-13, own-checks-14, and repro-5's clean `make signoff`), with the same figures, and the antenna deck marks nothing anywhere on
   the die: the command's antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
 - `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
@@ -108,7 +110,8 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
 rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
 (own-checks-14) and the views (views-16) on it, and ant-2 its ECO stage run a second time in another folder.
-routing-15 is the routing check alone on rel-14's build.
+routing-15 is the routing check alone on rel-14's build, and repro-5 a clean `make signoff` and `make views` of
+d01dc96, which rebuilt rel-14 in full.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
@@ -141,8 +144,8 @@ routing-15 is the routing check alone on rel-14's build.
 | DRC | clean, no waiver | clean on every deck | met | 5526b25, rel-14 |
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 5526b25, rel-14 |
 | Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 64ac563, views-15; 5526b25, views-16 |
-| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 5526b25, rel-14 |
-| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; rel-14's ECO stage repeats byte for byte | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); 5526b25, ant-2 (rel-14's ECO stage, run twice) |
+| `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 5526b25, rel-14; d01dc96, repro-5 (clean `make signoff`) |
+| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; rel-14's ECO stage repeats byte for byte; a clean `make signoff` gives rel-14's report, own-check figures and views | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); 5526b25, ant-2 (rel-14's ECO stage, run twice); d01dc96, repro-5 (rel-14's, in full) |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 16 min 11 s and 16 min 26 s with the seed sweep, the mutant proof and the new bench cases, 12 min 14 s with the seed sweep and the mutant proof, 14 min 33 s with the seed sweep, all beside a clean `make signoff`; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
