@@ -42,9 +42,10 @@ Closed:
   the chip testbench alone, which is what binds at a release). Since a3a644f and 7aa03b1 the bench also fills each
   bank's window with 2- and 3-word reads, runs the full BIST from the `bist_mode` pin, and times downstream link
   resets into responses leaving the FIFO with stale read data checked, which two review draws of the mutants
-  showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4). The one control survivor is proven equal to the design at its outputs by an SBY proof that `make ci`
-  runs (proof-1, b1479f6). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case). Beyond the
-  command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
+  showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4). The one
+  control survivor of the seed-1 draw is proven equal to the design at its outputs by an SBY proof that `make ci`
+  runs (proof-1, b1479f6). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case).
+  Beyond the command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2). `make ci` runs the twelve runs at seeds 2 to 17 too (seeds-3, 4c223f2).
 - On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical
   and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
@@ -56,8 +57,8 @@ Closed:
   them again with the antenna check of the output pads' inputs, which the command leaves out (pads-1). On
   rel-12's clean build, every own check from 03835fd (own-checks-12), after a fix that gives the antenna check's
   deck absolute paths, without which it had failed there for want of its report. On rel-13 and rel-14, every
-  own check (own-checks-13, own-checks-14, and repro-5's clean `make signoff`), with the same figures, and the antenna deck marks nothing anywhere on
-  the die: the command's antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
+  own check (own-checks-13, own-checks-14, and repro-5's clean `make signoff`), with the same figures, and the
+  antenna deck marks nothing anywhere on the die: the command's antenna check cannot judge the 21 output pads' inputs, whose LEF has no gate area, and
   `scripts/check_pad_antenna.py` stands in for them on the GDS.
 - `make views` writes the hand-off views (`doc/integration.rst`): GDS, LEF, netlist, SDC per mode, SPEF and Liberty
   per corner, the pinout with every pad's bond pad opening, and the IR drop maps of both workloads on both rails,
