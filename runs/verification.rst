@@ -620,3 +620,12 @@ ci-33
 HOME set to an empty folder, beside the own checks of a clean ``make signoff``: exit 0 after 971 s. Design, bench
 (17 of 17 items), coverage and mutants pass, the seed sweep passed its 192 runs, the mutant proof passed, the flow
 ran through detailed placement, the floorplan and scan check passed every item and ``signoff run --early`` passed.
+
+
+ci-34
+-----
+
+``.ci/run`` in a fresh clone of d9c6466, the session's last commit before this record, with HOME set to an empty
+folder and the machine free: exit 0 after 1,004 s. Design, bench (17 of 17 items), coverage and mutants pass, the
+seed sweep passed its 192 runs, the mutant proof passed, the flow ran through detailed placement, the floorplan and
+scan check passed every item and ``signoff run --early`` passed.
