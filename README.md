@@ -69,7 +69,7 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-14 and routing-12 to routing-15); it is listed as a fault of the
+  design, tried again on rel-7 to rel-14 and routing-12 to routing-16); it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run
   can give is SIGNOFF OPEN, not SIGNOFF PASS.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
@@ -111,7 +111,7 @@ coverage and mutants run on 66266d4, which adds the BIST fault bench; it, the R2
 routing check alone on rel-13's build. rel-14 is the release run of 5526b25, which gives the antenna ECO its rule:
 rel-13's stage databases with the ECO, fill and GDS stages run again, the command's full run, the own checks
 (own-checks-14) and the views (views-16) on it, and ant-2 its ECO stage run a second time in another folder.
-routing-15 is the routing check alone on rel-14's build, and repro-5 a clean `make signoff` and `make views` of
+routing-15 and routing-16 are the routing check alone on rel-14's build, and repro-5 a clean `make signoff` and `make views` of
 d01dc96, which rebuilt rel-14 in full.
 
 | Target | Limit | Result | Status | Commit, run |
