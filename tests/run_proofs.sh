@@ -11,6 +11,7 @@ limit=${PROOF_TIMEOUT:-600}
 rm -rf "$out"
 mkdir -p "$out"
 cp rtl/link_tx.sv rtl/crc32_byte.sv tests/formal/sent_count_equiv.sv tests/formal/sent_count_equiv.sby "$out/"
+cp rtl/vault_window.sv tests/formal/clock_gate_free.sv tests/formal/issue_slot_equiv.sv tests/formal/issue_slot_equiv.sby "$out/"
 
 # Write the sent-count mutant of link_tx: the sent count loads at every tail end, even while the link is down or
 # an INIT answer starts. The script stops when the RTL no longer holds the block that it rewrites.
@@ -41,13 +42,26 @@ source = source.replace(block, mutant).replace("module link_tx (", "module link_
 open(out + "/link_tx_mutant.sv", "w").write(source)
 PYTHON
 
-# Prove the mutant equal to the design at its outputs
-echo "proofs: sent_count_equiv (sby, k-induction on z3)"
-(cd "$out" && timeout "$limit" sby -f sent_count_equiv.sby > sent_count_equiv.log 2>&1)
-code=$?
-grep 'summary\|DONE' "$out/sent_count_equiv.log" | sed 's/^SBY *[0-9:]* //'
-if [ $code -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' "$out/sent_count_equiv.log"; then
-    echo "proofs FAILED: sent_count_equiv (exit $code), see $out/sent_count_equiv.log"
+# Check that the issue-slot proof still states the window's expression, at the chip's window depth
+if [ "$(grep -c 'assign issue_slot\[1\] = slot_next ^ (bank_issue\[0\] & first_in\[0\]);' rtl/vault_window.sv)" != 1 ] ||
+    ! grep -q 'parameter int WINDOW_DEPTH = 8' rtl/hornpipe.sv; then
+    echo "proofs FAILED: vault_window.sv or the window depth no longer match issue_slot_equiv"
+    exit 1
+fi
+
+# Prove each mutant equal to the design at its outputs
+failed=0
+for proof in sent_count_equiv issue_slot_equiv; do
+    echo "proofs: $proof (sby, k-induction on z3)"
+    (cd "$out" && timeout "$limit" sby -f $proof.sby > $proof.log 2>&1)
+    code=$?
+    grep 'summary\|DONE' "$out/$proof.log" | sed 's/^SBY *[0-9:]* //'
+    if [ $code -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' "$out/$proof.log"; then
+        echo "proofs FAILED: $proof (exit $code), see $out/$proof.log"
+        failed=$((failed + 1))
+    fi
+done
+if [ $failed -ne 0 ]; then
     exit 1
 fi
 echo "proofs passed"

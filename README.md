@@ -157,7 +157,7 @@ d01dc96, which rebuilt rel-14 in full.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep, the mutant proof, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator) |
 | `make seeds` | The twelve chip testbench runs at seeds 2 to 17 (`tests/run_seeds.sh`); the command's runs take seed 1 |
-| `make proofs` | The SBY proof that the surviving control mutant of `link_tx` is equal to the design (`tests/run_proofs.sh`) |
+| `make proofs` | The SBY proofs that the surviving sent-count mutant of `link_tx` and issue-slot mutant of `vault_window` are equal to the design (`tests/run_proofs.sh`) |
 | `make model` | The Murphi link and vault models (Rumur; outside CI) |
 | `make place` | Synthesis to detailed placement in `build/flow/` |
 | `make gds` | The back end from the clock tree to the final GDS in `build/flow/final/` |
