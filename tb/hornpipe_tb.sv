@@ -114,6 +114,7 @@ module hornpipe_tb;
     realtime passthrough_null_latency_max = 0;
     packet_t last_read_response;
     packet_t last_forwarded;
+    realtime neighbour_first[bit [7:0]];
     bit [7:0] forbidden_tags[$];
 
     task automatic fail(string text);
@@ -262,6 +263,7 @@ module hornpipe_tb;
                                    PASSTHROUGH_LATENCY));
             end
             last_forwarded = request;
+            neighbour_first[request.tag] = request.first_time;
         end
     end
 
@@ -704,6 +706,39 @@ module hornpipe_tb;
         write_register(address, 16'd0);
     endtask
 
+    // Credits of forwarded words come back in a NULL from the chip, with no further packet from the host. The
+    // wait stays well inside the host's 1024-cycle keepalive.
+    task automatic expect_credits_home(input string what);
+        longint starts;
+        int count;
+        starts = u_host.port.last_start_cycle;
+        for (count = 0; count < 400 && u_host.port.available() != US_BUFFER_WORDS; count++) cycles(1);
+        progress($sformatf("%s: host holds %0d of %0d credits after %0d cycles", what, u_host.port.available(),
+                           US_BUFFER_WORDS, count));
+        if (u_host.port.last_start_cycle != starts)
+            fail($sformatf("%s: the host sent a packet while its credits were due, so the case went untested", what));
+        else if (u_host.port.available() != US_BUFFER_WORDS)
+            fail($sformatf("%s: %0d words forwarded and checked were not returned to the host", what,
+                           US_BUFFER_WORDS - u_host.port.available()));
+    endtask
+
+    // The neighbour has returned its whole buffer in a packet already sent
+    function automatic bit neighbour_settled();
+        return u_neighbour.port.occupancy == 0 && !u_neighbour.port.returned_dirty &&
+               count_difference(u_neighbour.port.returned, u_neighbour.port.taken) == u_neighbour.port.capacity;
+    endfunction
+
+    // Hold the neighbour with 12 words of foreign writes, leaving the chip four words of downstream credit
+    task automatic block_forwarding(input bit [9:0] address);
+        u_neighbour.hold = 1'b1;
+        for (int n = 0; n < 2; n++) issue(make_request(CMD_WRITE, 3'(3 + n), 1'b1, 1'(n), address + 10'(8 * n), 3'd4));
+        for (int i = 0; i < 1000 && u_neighbour.port.occupancy < 12; i++) cycles(1);
+        cycles(150);
+        if (u_neighbour.port.occupancy != 12 || u_host.port.available() != US_BUFFER_WORDS)
+            fail($sformatf("neighbour holds %0d words and host %0d credits behind two forwarded writes",
+                           u_neighbour.port.occupancy, u_host.port.available()));
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -841,6 +876,85 @@ module hornpipe_tb;
             abandoned = u_neighbour.port.nulls_abandoned;
         end
 
+        // A dropped packet's tail must not move the credit limit. The held neighbour sends no NULL to correct it,
+        // so a chip that took the claimed 16 words would forward a third 6-word write into its 16-word buffer.
+        progress("dropped response whose tail claims 16 more returned words");
+        begin
+            packet_t request;
+            int room;
+            abandoned = u_neighbour.port.nulls_abandoned;
+
+            // Hold a READ's answer at the neighbour until its credits are back at the chip
+            u_neighbour.hold_answers = 1'b1;
+            request = make_request(CMD_READ, 3'd3, 1'b1, 1'b0, 10'd80, 3'd2);
+            issue(request);
+            for (int i = 0; i < 1000 && u_neighbour.answers.size() == 0; i++) cycles(1);
+            cycles(100);
+
+            // Release it as a READ_RESP of length 0, then freeze the neighbour
+            u_neighbour.hold = 1'b1;
+            u_neighbour.port.hold_null = 1'b1;
+            u_neighbour.header_lengths.push_back(0);
+            u_neighbour.returned_offsets.push_back(16);
+            u_neighbour.port.sent_last.delete(request.tag);
+            u_neighbour.release_count = 1;
+            for (int i = 0; i < 400 && !u_neighbour.port.sent_last.exists(request.tag); i++) cycles(1);
+            if (!u_neighbour.port.sent_last.exists(request.tag)) fail("the neighbour never sent the response of length 0");
+            cycles(20);
+
+            // Offer 30 words of foreign writes
+            for (int n = 0; n < 5; n++) issue(make_request(CMD_WRITE, 3'(3 + n % 3), 1'b0, 1'(n), 10'(200 + 8 * n), 3'd4));
+            for (int i = 0; i < 1000 && u_neighbour.port.occupancy <= US_BUFFER_WORDS - BIGGEST_PACKET; i++) cycles(1);
+            cycles(300);
+            room = u_neighbour.port.capacity - u_neighbour.port.occupancy;
+            progress($sformatf("neighbour holds %0d words, %0d free", u_neighbour.port.occupancy, room));
+            if (room >= BIGGEST_PACKET)
+                fail($sformatf("the neighbour kept %0d words free, so the chip's credit never ran out", room));
+
+            // Release the neighbour and count the one drop
+            u_neighbour.hold = 1'b0;
+            u_neighbour.port.hold_null = 1'b0;
+            u_neighbour.hold_answers = 1'b0;
+            drain();
+            cycles(40);
+            expect_drops(REG_DS_DROPS, 1, u_neighbour.port.nulls_abandoned - abandoned, "response of length 0 claiming credits");
+        end
+
+        // The same on the upstream receiver: the held host sends nothing after the dropped READ, and 84 words of
+        // responses wait for its 64-word buffer
+        progress("dropped request whose tail claims 16 more returned words");
+        begin
+            packet_t request;
+            int room;
+            write_register(REG_US_DROPS, 16'd0);
+            abandoned = u_host.port.nulls_abandoned;
+
+            // Fill the chip with reads while the host holds its buffer
+            u_host.hold = 1'b1;
+            for (int n = 0; n < 14; n++) issue(make_request(CMD_READ, CUBE, 1'(n), 1'(n >> 1), 10'(40 + 4 * n), 3'd4));
+            for (int i = 0; i < 2000 && u_host.port.tx_queue.size() > 0; i++) cycles(1);
+
+            // Send a READ of length 0 as the host's last packet
+            request = make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'd120, 3'd0);
+            request.returned_offset = 16;
+            issue_bad(request);
+            u_host.port.hold_null = 1'b1;
+            wait_sent(request.tag);
+            for (int i = 0; i < 2000 && u_host.port.occupancy <= u_host.port.capacity - BIGGEST_PACKET; i++) cycles(1);
+            cycles(300);
+            room = u_host.port.capacity - u_host.port.occupancy;
+            progress($sformatf("host holds %0d words, %0d free", u_host.port.occupancy, room));
+            if (room >= BIGGEST_PACKET)
+                fail($sformatf("the host kept %0d words free, so the chip's credit never ran out", room));
+
+            // Release the host and count the one drop
+            u_host.hold = 1'b0;
+            u_host.port.hold_null = 1'b0;
+            drain();
+            cycles(40);
+            expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, "READ of length 0 claiming credits");
+        end
+
         // A receiver whose 6-bit beat count ran on after the tail would take beats 64 to 79 of a packet as a NULL.
         // The response's data make that NULL's CRC good, and taking it would set the credit limit to zero.
         progress("idle beats after a response that would pass as a NULL");
@@ -870,6 +984,106 @@ module hornpipe_tb;
             drain();
             cycles(40);
             expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - abandoned, "idle beats after a response");
+        end
+
+        progress("credits of a single forwarded write");
+        begin
+            packet_t request;
+            // Send one write while the neighbour holds its answers
+            u_neighbour.hold_answers = 1'b1;
+            cycles(100);
+            request = make_request(CMD_WRITE, 3'd4, 1'b1, 1'b1, 10'd480, 3'd4);
+            issue(request);
+            wait_sent(request.tag);
+            expect_credits_home("single write");
+            u_neighbour.hold_answers = 1'b0;
+            drain();
+        end
+
+        // Eight READs fail their check while queued behind the held neighbour, so that every place in the chip's
+        // queue has last held a failed packet. Two writes then wait for downstream credit, so that the second is
+        // queued behind the first and starts leaving before its own tail arrives.
+        progress("credits of a queued cut-through write after eight failed queued READs");
+        begin
+            packet_t writes[2];
+            bit [15:0] up_drops;
+            write_register(REG_US_DROPS, 16'd0);
+            abandoned = u_host.port.nulls_abandoned;
+            neighbour_drops = u_neighbour.port.drops;
+
+            // Queue eight READs with a bad CRC byte
+            block_forwarding(10'd500);
+            for (int n = 0; n < 8; n++)
+                issue_bad(corrupted(make_request(CMD_READ, 3'(3 + n % 3), 1'(n), 1'b0, 10'(520 + n), 3'd1), 12, 8'h01));
+            for (int i = 0; i < 1000 && u_host.port.tx_queue.size() > 0; i++) cycles(1);
+            cycles(100);
+
+            // Let them through to fail at the neighbour. It returns the words of the first six only after a good
+            // tail from the chip, which may be the chip's keepalive, so the last two can wait 1024 cycles.
+            u_neighbour.hold = 1'b0;
+            drain();
+            for (int i = 0; i < 1500 && u_neighbour.port.drops - neighbour_drops < 8; i++) cycles(1);
+            cycles(50);
+            read_register(REG_US_DROPS, up_drops);
+            abandoned = u_host.port.nulls_abandoned - abandoned;
+            progress($sformatf("neighbour dropped %0d, upstream receiver %0d with %0d NULLs cut short",
+                               u_neighbour.port.drops - neighbour_drops, up_drops, abandoned));
+            if (u_neighbour.port.drops - neighbour_drops + (up_drops > abandoned ? int'(up_drops) - abandoned : 0) < 8)
+                fail("a failed foreign READ was neither dropped nor failed downstream");
+            write_register(REG_US_DROPS, 16'd0);
+            write_register(REG_DS_DROPS, 16'd0);
+
+            // Settle the credits on both links. The failed words come back only with the host's next tail, so the
+            // host sends a NULL rather than wait for its keepalive.
+            u_host.port.send_null = 1'b1;
+            for (int i = 0; i < 1200 && !(u_host.port.available() == US_BUFFER_WORDS && neighbour_settled()); i++)
+                cycles(1);
+            cycles(50);
+            if (u_host.port.available() != US_BUFFER_WORDS || !neighbour_settled())
+                fail($sformatf("credits not settled after the failed READs: host %0d, neighbour %0d words returned",
+                               u_host.port.available(), count_difference(u_neighbour.port.returned, u_neighbour.port.taken)));
+
+            // Send two writes back to back and free the neighbour 8 cycles into the first. Its NULL takes about 25
+            // cycles to reach the chip, so the second write leaves some 30 cycles late. It is then queued and starts
+            // before its tail arrives, yet several of its words leave after that tail, whose count comparison would
+            // have made up for any word of the packet taken back before it.
+            block_forwarding(10'd560);
+            u_neighbour.hold_answers = 1'b1;
+            writes[0] = make_request(CMD_WRITE, 3'd3, 1'b0, 1'b1, 10'd540, 3'd4);
+            writes[1] = make_request(CMD_WRITE, 3'd5, 1'b1, 1'b0, 10'd540, 3'd4);
+            for (int n = 0; n < 2; n++) begin
+                neighbour_first.delete(writes[n].tag);
+                issue(writes[n]);
+            end
+            for (int i = 0; i < 200 && !u_host.port.sent_first.exists(writes[0].tag); i++) cycles(1);
+            cycles(8);
+            u_neighbour.hold = 1'b0;
+            wait_sent(writes[1].tag);
+            expect_credits_home("queued write");
+
+            // Check the second write's timing at the pins
+            for (int i = 0; i < 200 && !neighbour_first.exists(writes[1].tag); i++) cycles(1);
+            if (!neighbour_first.exists(writes[1].tag)) begin
+                fail("the second write never reached the neighbour");
+            end else begin
+                realtime latency;
+                realtime ahead;
+                latency = in_cycles(neighbour_first[writes[1].tag] - u_host.port.sent_first[writes[1].tag]);
+                ahead = in_cycles(u_host.port.sent_last[writes[1].tag] - neighbour_first[writes[1].tag]);
+                progress($sformatf("second write left %0.1f cycles after it began and %0.1f cycles before its tail",
+                                   latency, ahead));
+                if (latency < PASSTHROUGH_LATENCY + 2)
+                    fail("the second write passed straight through, so it was never queued");
+                if (ahead <= 0)
+                    fail("the second write left after its tail, so it was never forwarded unchecked");
+            end
+
+            // Release the answers and read the writes back
+            u_neighbour.hold_answers = 1'b0;
+            drain();
+            for (int n = 0; n < 2; n++)
+                issue(make_request(CMD_READ, writes[n].cube, writes[n].vault, writes[n].bank, writes[n].address, 3'd4));
+            drain();
         end
 
         progress("traffic after the errors");

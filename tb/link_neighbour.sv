@@ -29,6 +29,7 @@ module link_neighbour (
     int frame_beats[$];
     int header_lengths[$];
     int idle_crc_beats[$];
+    int returned_offsets[$];
     bit [7:0] lost_tags[$];
 
     // Drive clk_ds_rx
@@ -126,6 +127,7 @@ module link_neighbour (
             end else if (idle_crc_beats.size() > 0) begin
                 answer.idle_crc_beat = idle_crc_beats.pop_front();
             end
+            if (returned_offsets.size() > 0) answer.returned_offset = returned_offsets.pop_front();
             port.tx_queue.push_back(answer);
         end
 

@@ -40,6 +40,8 @@ package link_pkg;
         bit no_frame;
         // Beat, counted from the frame, where the CRC run on over the idle beats after the tail must come out good
         int idle_crc_beat;
+        // Added to the returned count in this packet's tail only
+        int returned_offset;
         // Timestamps of the first and last beat at the pins
         realtime first_time;
         realtime last_time;
@@ -62,6 +64,7 @@ package link_pkg;
         packet.extra_frame_beat = -1;
         packet.no_frame = 0;
         packet.idle_crc_beat = -1;
+        packet.returned_offset = 0;
         packet.first_time = 0;
         packet.last_time = 0;
         packet.cut_null = 0;

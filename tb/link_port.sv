@@ -293,8 +293,11 @@ module link_port #(
                 if (steer_pending && returned != steer_returned)
                     report_error("returned count moved while a steered packet was sent");
                 steer_pending = 1'b0;
-                tail[11:0] = returned;
+                tail[11:0] = returned + wrap(current.returned_offset);
                 tail[23:12] = charged;
+                if (current.returned_offset != 0)
+                    $display("%0t %s: tail of %s claims %0d words beyond returned %0d", $time, NAME, describe(current),
+                             current.returned_offset, returned);
                 for (int i = 0; i < 4; i++) crc_state = crc_step(crc_state, tail[8*i +: 8]);
                 tail[63:32] = ~crc_state;
                 if (current.command != CMD_INIT) returned_dirty = 1'b0;
