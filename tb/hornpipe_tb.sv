@@ -571,6 +571,85 @@ module hornpipe_tb;
         if (u_host.port.rx_queue.size() < 2) fail("held responses did not arrive");
     endtask
 
+    // Requests leaving downstream, by tag
+    realtime request_forwarded[bit [7:0]];
+    int ds_header_beat = -1;
+    bit [63:0] ds_header = 0;
+    realtime ds_frame_time = 0;
+
+    always @(negedge ds_tx_clk) begin
+        if (ds_tx_frame === 1'b1) begin
+            ds_header_beat = 0;
+            ds_frame_time = $realtime;
+        end
+        if (ds_header_beat >= 0) begin
+            ds_header[8*ds_header_beat +: 8] = ds_tx_data;
+            ds_header_beat++;
+            if (ds_header_beat == 8) begin
+                if (is_request(ds_header[5:3])) request_forwarded[ds_header[28:21]] = ds_frame_time;
+                ds_header_beat = -1;
+            end
+        end
+    end
+
+    // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
+    // through every byte slot.
+    task automatic foreign_writes_through_full_buffer();
+        localparam int WRITES = 12;
+        packet_t writes[$];
+        int run;
+        int longest;
+        progress("foreign writes through the full upstream receiver buffer, read back");
+
+        // Fill the held neighbour
+        u_neighbour.hold = 1'b1;
+        issue(make_request(CMD_WRITE, 3'd3, 1'b0, 1'b0, 10'd600, 3'd4));
+        issue(make_request(CMD_WRITE, 3'd4, 1'b0, 1'b0, 10'd600, 3'd4));
+        for (int n = 0; n < WRITES; n++) begin
+            packet_t request;
+            request = make_request(CMD_WRITE, 3'(3 + n % 3), 1'(n), 1'(n >> 1), 10'(620 + 4 * n), 3'd4);
+            request_forwarded.delete(request.tag);
+            issue(request);
+            writes.push_back(request);
+        end
+
+        // Fill the chip's buffer
+        for (int i = 0; i < 1000 && u_host.port.tx_queue.size() > WRITES - 2; i++) cycles(1);
+        cycles(100);
+        if (u_host.port.tx_queue.size() != WRITES - 2)
+            fail($sformatf("%0d foreign writes left the host behind the held neighbour, expected 2",
+                           WRITES - u_host.port.tx_queue.size()));
+
+        // Drain one packet per 150 cycles
+        u_neighbour.service_cycles = 150;
+        u_neighbour.hold = 1'b0;
+        for (int i = 0; i < 20000 && u_host.port.tx_queue.size() > 0; i++) cycles(1);
+        for (int i = 0; i < 2000 && !request_forwarded.exists(writes[WRITES - 1].tag); i++) cycles(1);
+        u_neighbour.service_cycles = 0;
+        drain();
+
+        // Check that each write waited whole
+        run = 0;
+        longest = 0;
+        foreach (writes[n]) begin
+            bit [7:0] tag;
+            tag = writes[n].tag;
+            if (request_forwarded.exists(tag) && u_host.port.sent_last.exists(tag) &&
+                in_cycles(request_forwarded[tag] - u_host.port.sent_last[tag]) > 4)
+                run++;
+            else
+                run = 0;
+            if (run > longest) longest = run;
+        end
+        progress($sformatf("%0d of %0d foreign writes in a row waited whole in the buffer", longest, WRITES));
+        if (longest < 8) fail("fewer than eight foreign writes in a row waited whole in the upstream buffer");
+
+        // Read every word back
+        foreach (writes[n])
+            issue(make_request(CMD_READ, writes[n].cube, writes[n].vault, writes[n].bank, writes[n].address, 3'd4));
+        drain();
+    endtask
+
     // Same-word order, response slots and the write data queue port
     task automatic test_ordering();
         packet_t held[$];
@@ -685,6 +764,7 @@ module hornpipe_tb;
                 drain();
             end
         end
+        foreign_writes_through_full_buffer();
         check_credits(1'b1);
     endtask
 
@@ -704,6 +784,146 @@ module hornpipe_tb;
         write_register(address, 16'd0);
     endtask
 
+    // Quiet the host: full credits, no NULL, no answers
+    task automatic hold_host_tails(output int seen, output int dropped);
+        drain();
+        for (int i = 0; i < 1000 && u_host.port.available() != US_BUFFER_WORDS; i++) cycles(1);
+        if (u_host.port.available() != US_BUFFER_WORDS)
+            fail($sformatf("host holds %0d upstream credits before a failed-packet case", u_host.port.available()));
+        u_neighbour.hold_answers = 1'b1;
+        u_host.port.hold_null = 1'b1;
+        while (u_host.port.sending) cycles(1);
+        seen = u_neighbour.requests_seen;
+        dropped = u_neighbour.port.drops;
+    endtask
+
+    // Wait for count packets at the neighbour
+    task automatic wait_neighbour_packets(input int seen, input int dropped, input int count);
+        int arrived;
+        arrived = 0;
+        for (int i = 0; i < 3000 && arrived < count; i++) begin
+            cycles(1);
+            arrived = u_neighbour.requests_seen - seen + u_neighbour.port.drops - dropped;
+        end
+        if (arrived < count) fail($sformatf("only %0d of %0d forwarded packets reached the neighbour", arrived, count));
+    endtask
+
+    // Check the host's credits before and after its NULL
+    task automatic expect_failed_words(input int words, input string what);
+        int low;
+        int high;
+        cycles(150);
+        low = US_BUFFER_WORDS;
+        high = 0;
+        for (int i = 0; i < 400; i++) begin
+            if (u_host.port.available() < low) low = u_host.port.available();
+            if (u_host.port.available() > high) high = u_host.port.available();
+            cycles(1);
+        end
+        progress($sformatf("%s: host credits %0d to %0d before its next NULL, %0d words failed", what, low, high,
+                           words));
+        if (low != US_BUFFER_WORDS - words || high != US_BUFFER_WORDS - words)
+            fail($sformatf("%s: host credits %0d to %0d before its next NULL, expected %0d", what, low, high,
+                           US_BUFFER_WORDS - words));
+
+        // Release the host's NULL
+        u_host.port.hold_null = 1'b0;
+        u_host.port.send_null = 1'b1;
+        for (int i = 0; i < 300 && u_host.port.available() != US_BUFFER_WORDS; i++) cycles(1);
+        if (u_host.port.available() != US_BUFFER_WORDS)
+            fail($sformatf("%s: host credits %0d after its NULL, expected %0d", what, u_host.port.available(),
+                           US_BUFFER_WORDS));
+        u_neighbour.hold_answers = 1'b0;
+        drain();
+    endtask
+
+    task automatic send_bad(input packet_t request);
+        u_host.port.sent_first.delete(request.tag);
+        u_host.port.sent_last.delete(request.tag);
+        request_forwarded.delete(request.tag);
+        issue_bad(request);
+    endtask
+
+    // Check when the failing packet left the chip
+    task automatic check_departure(input packet_t request, input bit open, input string what);
+        realtime after_first;
+        realtime after_last;
+        if (!request_forwarded.exists(request.tag) || !u_host.port.sent_last.exists(request.tag)) begin
+            fail($sformatf("%s: the failing packet was not seen leaving the chip", what));
+            return;
+        end
+        after_first = in_cycles(request_forwarded[request.tag] - u_host.port.sent_first[request.tag]);
+        after_last = in_cycles(request_forwarded[request.tag] - u_host.port.sent_last[request.tag]);
+        progress($sformatf("%s: failing packet forwarded %0.1f cycles after its first beat, %0.1f after its last", what,
+                           after_first, after_last));
+        if (open && (after_first < PASSTHROUGH_LATENCY + 0.75 || after_last > PASSTHROUGH_LATENCY + 0.25))
+            fail($sformatf("%s: the failing packet did not wait in the queue and leave before its tail", what));
+        if (!open && after_last < PASSTHROUGH_LATENCY + 0.75)
+            fail($sformatf("%s: the failing packet left before its tail was checked", what));
+    endtask
+
+    // Failed foreign packets and the host's credits
+    task automatic test_errors_credits_timing();
+        int seen;
+        int dropped;
+        progress("failed foreign packets and the host's credits");
+
+        // A local write ahead delays the good packet by a cycle, so the failing one queues behind it and leaves
+        // before its own tail arrives
+        for (int kind = 0; kind < 2; kind++) begin
+            packet_t failing;
+            string what;
+            what = kind == 0 ? "foreign write failing behind a good one" : "foreign read failing behind a good one";
+            hold_host_tails(seen, dropped);
+            issue(make_request(CMD_WRITE, CUBE, 1'b0, 1'(kind), 10'd524, 3'd1));
+            if (kind == 0) begin
+                issue(make_request(CMD_WRITE, 3'd4, 1'b1, 1'b0, 10'd524, 3'd4));
+                failing = corrupted(make_request(CMD_WRITE, 3'd4, 1'b1, 1'b0, 10'd528, 3'd4), 44, 8'h01);
+            end else begin
+                issue(make_request(CMD_READ, 3'd5, 1'b0, 1'b1, 10'd532, 3'd2));
+                failing = corrupted(make_request(CMD_READ, 3'd5, 1'b0, 1'b1, 10'd534, 3'd2), 13, 8'h20);
+            end
+            send_bad(failing);
+            wait_neighbour_packets(seen, dropped, 2);
+            check_departure(failing, 1'b1, what);
+            expect_failed_words(kind == 0 ? 6 : 2, what);
+        end
+
+        // Queue a good and a failing write behind the held neighbour, so that both are checked before they leave,
+        // with the failing one second and then first
+        for (int order = 0; order < 2; order++) begin
+            packet_t failing;
+            packet_t good;
+            string what;
+            what = order == 0 ? "stalled foreign write failing behind a good one" :
+                                "stalled foreign write failing ahead of a good one";
+            hold_host_tails(seen, dropped);
+            u_neighbour.hold = 1'b1;
+            issue(make_request(CMD_WRITE, 3'd3, 1'b1, 1'b1, 10'(540 + 16 * order), 3'd4));
+            issue(make_request(CMD_WRITE, 3'd4, 1'b1, 1'b1, 10'(544 + 16 * order), 3'd4));
+            good = make_request(CMD_WRITE, 3'd5, 1'b0, 1'b1, 10'(548 + 16 * order), 3'd4);
+            failing = corrupted(make_request(CMD_WRITE, 3'd5, 1'b1, 1'b0, 10'(552 + 16 * order), 3'd4), 30, 8'h02);
+            if (order == 0) issue(good);
+            send_bad(failing);
+            if (order == 1) issue(good);
+            wait_sent(order == 0 ? failing.tag : good.tag);
+            cycles(40);
+            if (u_neighbour.port.rx_queue.size() != 2 || u_neighbour.port.drops != dropped)
+                fail($sformatf("%s: the chip did not hold both writes behind the neighbour", what));
+            u_neighbour.hold = 1'b0;
+            wait_neighbour_packets(seen, dropped, 4);
+            check_departure(failing, 1'b0, what);
+            expect_failed_words(6, what);
+        end
+
+        // Send the lone failing write last. Nothing answers it, so the chip's downstream credit stays short by its
+        // words until the chip's next good tail downstream, and a packet sent after it would wait for credit.
+        hold_host_tails(seen, dropped);
+        send_bad(corrupted(make_request(CMD_WRITE, 3'd3, 1'b0, 1'b0, 10'd520, 3'd4), 20, 8'h08));
+        wait_neighbour_packets(seen, dropped, 1);
+        expect_failed_words(6, "lone foreign write");
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -715,6 +935,7 @@ module hornpipe_tb;
         u_neighbour.port.drops_allowed = 1'b1;
         random_traffic(20, 1'b1, 10'd0, 16);
         drain();
+        test_errors_credits_timing();
         write_register(REG_US_DROPS, 16'd0);
         write_register(REG_DS_DROPS, 16'd0);
 
@@ -1047,6 +1268,92 @@ module hornpipe_tb;
         expect_drops(REG_DS_DROPS, 2, u_neighbour.port.nulls_abandoned - abandoned, "misread NULL and overrun downstream");
     endtask
 
+    // Downstream NULL after a response, over the idle time
+    localparam int NULL_AFTER_RESPONSE_LIMIT = 32;
+
+    task automatic null_after_long_idle();
+        int targets[$];
+        int offset;
+        realtime low;
+        realtime high;
+        realtime longest_idle;
+        progress("downstream NULL after a response, 40 to 940 idle cycles");
+        for (int t = 40; t < 244; t += 60) targets.push_back(t);
+        for (int t = 244; t <= 304; t += 4) targets.push_back(t);
+        for (int t = 360; t < 500; t += 60) targets.push_back(t);
+        for (int t = 500; t <= 560; t += 4) targets.push_back(t);
+        for (int t = 620; t < 756; t += 60) targets.push_back(t);
+        for (int t = 756; t <= 816; t += 4) targets.push_back(t);
+        for (int t = 880; t <= 940; t += 60) targets.push_back(t);
+        drain();
+        cycles(100);
+        u_neighbour.hold_answers = 1'b1;
+        offset = 0;
+        low = 1.0e9;
+        high = 0;
+        longest_idle = 0;
+        foreach (targets[n]) begin
+            packet_t request;
+            realtime read_end;
+            realtime idle;
+            realtime latency;
+            int delay;
+            int nulls;
+
+            // Forward one READ
+            request = make_request(CMD_READ, 3'(3 + n % 3), 1'(n), 1'(n >> 1), 10'(700 + n), 3'd1);
+            issue(request);
+            for (int i = 0; i < 1000; i++) begin
+                if (u_neighbour.answers.size() > 0 && u_neighbour.answers[$].tag == request.tag) break;
+                cycles(1);
+            end
+            cycles(1);
+            if (last_forwarded.tag != request.tag) begin
+                fail($sformatf("%s did not reach the neighbour", describe(request)));
+                break;
+            end
+            read_end = last_forwarded.last_time;
+
+            // Hold the answer. The first pass holds none and measures the fixed part of the idle time.
+            delay = n == 0 ? 0 : targets[n] - offset;
+            if (delay < 0) delay = 0;
+            cycles(delay);
+            u_neighbour.port.sent_last.delete(request.tag);
+            nulls = u_neighbour.port.nulls_received;
+            u_neighbour.release_count = 1;
+            for (int i = 0; i < 400 && u_neighbour.port.nulls_received == nulls; i++) cycles(1);
+            if (u_neighbour.port.nulls_received == nulls || !u_neighbour.port.sent_last.exists(request.tag) ||
+                u_neighbour.port.last_null_time < u_neighbour.port.sent_last[request.tag]) begin
+                fail($sformatf("no NULL downstream after the response to %s", describe(request)));
+                break;
+            end
+            latency = in_cycles(u_neighbour.port.last_null_time - u_neighbour.port.sent_last[request.tag]);
+            idle = in_cycles(u_neighbour.port.last_null_time - read_end);
+            if (n == 0) offset = int'(idle);
+            if (latency < low) low = latency;
+            if (latency > high) high = latency;
+            if (idle > longest_idle) longest_idle = idle;
+            progress($sformatf("NULL %0.1f cycles after the response, %0.0f idle cycles after the READ", latency,
+                               idle));
+            if (latency > NULL_AFTER_RESPONSE_LIMIT)
+                fail($sformatf("downstream NULL %0.1f cycles after the response, later than %0d", latency,
+                               NULL_AFTER_RESPONSE_LIMIT));
+
+            // Wait for a quiet link
+            wait_answered(request.tag);
+            do begin
+                nulls = u_neighbour.port.nulls_received;
+                cycles(64);
+            end while (u_neighbour.port.nulls_received != nulls);
+        end
+        u_neighbour.hold_answers = 1'b0;
+        progress($sformatf("downstream NULL %0.1f to %0.1f cycles after the response, up to %0.0f idle cycles", low,
+                           high, longest_idle));
+        if (high - low > 8)
+            fail($sformatf("downstream NULL delay varies by %0.1f cycles with the idle time", high - low));
+        if (longest_idle > 1024 - 48) fail("the longest idle time reached the keepalive");
+    endtask
+
     // Credit exhaustion and recovery
     task automatic test_credits();
         packet_t request;
@@ -1081,6 +1388,7 @@ module hornpipe_tb;
         misread_null_upstream(8'h9A);
         misread_null_foreign();
         misread_null_downstream();
+        null_after_long_idle();
 
         progress("back-pressure from the neighbour");
         u_neighbour.hold = 1'b1;
@@ -1509,6 +1817,45 @@ module hornpipe_tb;
             fail("no stale answer from the chip reached a bench end in its guard time");
     endtask
 
+    // Chip reset at each cycle around a counted drop
+    task automatic reset_over_drop();
+        packet_t request;
+        bit [15:0] counts[2];
+        int abandoned[2];
+        progress("chip reset 0 to 16 cycles after a corrupted request");
+        for (int offset = 0; offset <= 16; offset++) begin
+            request = corrupted(make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'(200 + offset), 3'd1), 12, 8'h01);
+            send_bad(request);
+            wait_sent(request.tag);
+
+            // Reset mid-cycle, clear of the edges
+            cycles(offset);
+            #(period / 2.0);
+            chip_reset();
+            abandoned[0] = u_host.port.nulls_abandoned;
+            abandoned[1] = u_neighbour.port.nulls_abandoned;
+            wait_up(1'b1);
+            board.clear_stale();
+            read_register(REG_US_DROPS, counts[0]);
+            read_register(REG_DS_DROPS, counts[1]);
+            abandoned[0] = u_host.port.nulls_abandoned - abandoned[0];
+            abandoned[1] = u_neighbour.port.nulls_abandoned - abandoned[1];
+            progress($sformatf("reset %0d cycles after a corrupted request: US_DROPS %0d, DS_DROPS %0d", offset,
+                               counts[0], counts[1]));
+            if (counts[0] > abandoned[0] || counts[1] > abandoned[1])
+                fail($sformatf("drop counters not cleared by a chip reset, %0d and %0d NULLs cut short since",
+                               abandoned[0], abandoned[1]));
+        end
+
+        // Count one without a reset
+        request = corrupted(make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'd220, 3'd1), 12, 8'h01);
+        abandoned[0] = u_host.port.nulls_abandoned;
+        send_bad(request);
+        wait_sent(request.tag);
+        cycles(40);
+        expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned[0], "corrupted request without a reset");
+    endtask
+
     task automatic test_resets();
         bit [15:0] value;
         int gaps[4] = '{-1, 6, 30, 70};
@@ -1516,6 +1863,8 @@ module hornpipe_tb;
         u_host.port.drops_allowed = 1'b1;
         u_neighbour.port.drops_allowed = 1'b1;
         start_background_traffic();
+
+        reset_over_drop();
 
         progress("chip reset alone in mid-traffic");
         for (int round = 0; round < 3; round++) begin
@@ -1913,6 +2262,13 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // NULLs that the bench ends checked for a cause
+    task automatic report_null_checks();
+        progress($sformatf("NULLs checked for a cause: %0d at the host, %0d at the neighbour, %0d and %0d on the keepalive",
+                           u_host.port.nulls_checked, u_neighbour.port.nulls_checked, u_host.port.nulls_kept_alive,
+                           u_neighbour.port.nulls_kept_alive));
+    endtask
+
     // Watchdog, longer for the runs with many link starts
     realtime watchdog_ns = 600_000.0;
 
@@ -1934,6 +2290,7 @@ module hornpipe_tb;
         if ($value$plusargs("seed=%d", seed)) begin end
         if ($value$plusargs("period_ns=%s", text)) period = text.atoreal();
         if (test_name == "resets" || test_name == "stale_init" || test_name == "bist") watchdog_ns = 2_000_000.0;
+        if (test_name == "credits") watchdog_ns = 1_200_000.0;
         void'($urandom(seed));
         if ($test$plusargs("trace")) begin
             u_host.port.trace = 1'b1;
@@ -1964,6 +2321,7 @@ module hornpipe_tb;
             "test_mode": test_capture();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
+        report_null_checks();
 
         total = errors + board.errors + u_host.port.errors + u_neighbour.port.errors + u_spi.errors;
         progress($sformatf("%0d responses checked, %0d stale, %0d errors", board.checked, board.stale_answers, total));

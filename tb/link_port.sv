@@ -133,6 +133,22 @@ module link_port #(
     bit [31:0] far_crc = 0;
     realtime far_start = 0;
 
+    // Far end's NULL causes
+    localparam int KEEPALIVE_CYCLES = 1024;
+    localparam int NULL_IDLE_CYCLES = 32;
+    localparam int NULL_SLACK = 3;
+    bit check_null_cause = 1'b1;
+    bit far_tail_known = 1'b0;
+    bit [11:0] far_tail_returned = 0;
+    bit far_end_known = 1'b0;
+    realtime far_end = 0;
+    bit far_frame_known = 1'b0;
+    realtime far_frame = 0;
+    bit far_frame_before_known = 1'b0;
+    realtime far_frame_before = 0;
+    int nulls_checked = 0;
+    int nulls_kept_alive = 0;
+
     function automatic void report_error(string text);
         errors++;
         $display("ERROR %0t %s: %s", $time, NAME, text);
@@ -176,6 +192,7 @@ module link_port #(
         idle_cycles = 0;
         inits_sent = 0;
         first_init_answer = 1'b0;
+        forget_far_tail();
     endfunction
 
     // Free the oldest received packet's words
@@ -400,11 +417,68 @@ module link_port #(
         tx_data <= value;
     endtask
 
+    // Treat the far end's next NULL as due, after anything that may hide its last tail
+    function automatic void forget_far_tail();
+        far_tail_known = 1'b0;
+        far_end_known = 1'b0;
+    endfunction
+
+    function automatic void note_far_frame();
+        far_frame_before = far_frame;
+        far_frame_before_known = far_frame_known;
+        far_frame = $realtime;
+        far_frame_known = 1'b1;
+    endfunction
+
+    // A NULL needs a changed returned count after 32 idle cycles, or 1024 cycles since the previous start
+    function automatic void null_cause(packet_t packet, bit [11:0] count);
+        realtime since_start;
+        realtime since_end;
+        bit changed;
+        bit kept_alive;
+        nulls_checked++;
+        since_start = far_frame_before_known ? (packet.first_time - far_frame_before) / period : 0;
+        changed = !far_tail_known || count != far_tail_returned;
+        kept_alive = !far_frame_before_known || since_start >= KEEPALIVE_CYCLES - NULL_SLACK;
+        if (far_frame_before_known && kept_alive) nulls_kept_alive++;
+        if (!changed && !kept_alive)
+            report_error($sformatf("NULL without cause: returned %0d as in the last tail, %0.1f cycles after the last start",
+                                   count, since_start));
+        if (changed && !kept_alive && far_end_known) begin
+            since_end = (packet.first_time - far_end) / period;
+            if (since_end < NULL_IDLE_CYCLES - NULL_SLACK)
+                report_error($sformatf("NULL with returned %0d only %0.1f cycles after the last packet, before %0d idle cycles",
+                                       count, since_end, NULL_IDLE_CYCLES));
+        end
+    endfunction
+
+    // Follow the far end's good tails
+    function automatic void watch_far_tail(packet_t packet, bit [63:0] tail_word, bit good);
+        if (!good || !up || packet.command == CMD_INIT) begin
+            forget_far_tail();
+            return;
+        end
+        if (packet.command == CMD_NULL && check_null_cause) null_cause(packet, tail_word[11:0]);
+        far_tail_returned = tail_word[11:0];
+        far_tail_known = 1'b1;
+        far_end = packet.last_time;
+        far_end_known = 1'b1;
+    endfunction
+
+    // Forget all while disabled
+    always @(negedge sample_clk) begin
+        if (!enabled) begin
+            forget_far_tail();
+            far_frame_known = 1'b0;
+        end
+    end
+
     function automatic void drop(string why);
         if (trace) $display("%0t %s drops a packet (%s)", $time, NAME, why);
         drops++;
         drop_since_good = 1'b1;
         collecting = 1'b0;
+        forget_far_tail();
         if (!drops_allowed) report_error($sformatf("dropped a packet from the far end (%s)", why));
     endfunction
 
@@ -413,6 +487,7 @@ module link_port #(
         ups++;
         up_cycle = cycle;
         first_null_after_up = 0;
+        forget_far_tail();
         $display("%0t %s: link up", $time, NAME);
     endfunction
 
@@ -475,6 +550,7 @@ module link_port #(
         packet.first_time = rx_first_time;
         packet.last_time = $realtime;
         packet.cut_null = rx_cut_null;
+        watch_far_tail(packet, tail_word, crc == tail_word[63:32]);
         if (crc != tail_word[63:32]) begin
             drop("CRC");
             return;
@@ -552,6 +628,7 @@ module link_port #(
             if (reset_countdown >= 0) reset_countdown--;
 
             if (rx_frame) begin
+                note_far_frame();
                 rx_synced = 1'b1;
 
                 // A packet's frame beat may cut a NULL short
@@ -596,6 +673,7 @@ module link_port #(
         far_sync = 1'b1;
         far_sync_since = $realtime;
         far_requested = 1'b0;
+        forget_far_tail();
     endfunction
 
     function automatic void far_reset_release();
@@ -613,6 +691,7 @@ module link_port #(
         far_reset_end = ordered + 16 * period;
         far_reset_exact = 1'b0;
         far_requested = 1'b0;
+        forget_far_tail();
     endfunction
 
     // Request from the far end: its timing since the reset and since its last request
