@@ -629,3 +629,141 @@ ci-34
 folder and the machine free: exit 0 after 1,004 s. Design, bench (17 of 17 items), coverage and mutants pass, the
 seed sweep passed its 192 runs, the mutant proof passed, the flow ran through detailed placement, the floorplan and
 scan check passed every item and ``signoff run --early`` passed.
+
+
+mutants-6
+---------
+
+The seed-4 review draw, ``signoff run signoff/hornpipe.toml --only mutants --seed 4 -j 4`` on the bench of
+c9cc143, missed the command's bar over all modules, 25 of 30 (83.3% against 85), and caught 15 of 20 in control
+logic (75%)::
+
+    FAIL  mutants      1 of 2 items passed, 467 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+            note: survivor 0 (all): rtl/us_rx.sv:498: u_core.u_us_rx.u_link.beat_last inverted in 'open_q &
+                  beat_last', in the logic of u_core.u_us_rx.decide_good
+            note: survivor 92 (control): rtl/link_tx.sv:259: 'idle_count_q != 8'hFF' stuck at 1, in the logic of
+                  u_core.u_ds_tx.u_link.idle_count_q
+            note: survivor 93 (control): rtl/link_tx.sv:107: 'start_count_q == 10'h3FF' stuck at 1 in ..., in the
+                  logic of u_core.u_us_tx.u_link.null_due
+
+The seed-1 draw, which binds at a release, is not affected. Every survivor of the seed-3 and seed-4 draws was then
+read against the interface, and each one that the interface can see got a directed case, written from the
+interface and tried on a copy of the RTL with the fault. Each copy fails its case, and the design passes.
+
+========== ============================================ ================================= ============================
+Survivor   Fault                                        Case added                        Copy of the RTL fails with
+========== ============================================ ================================= ============================
+3, ctl 101 ``discard_q`` stuck at 0 in the downstream   errors: a response and a request  ``neighbour: WRITE ...
+           receiver, so a packet with a bad length      of a bad length with a good CRC,  overflows the buffer (12 of
+           runs on and its tail can be taken            whose tails claim 16 words more   16 words held)``
+                                                        than returned, on held far ends
+3, ctl 91  ``open_queued_q`` inverted in ``us_rx``'s    errors: a write queued behind a   ``queued write: 3 words
+           start of an open forward                     stalled one after eight failed    forwarded and checked were
+                                                        queued READs, credits back with   not returned to the host``
+                                                        no host tail; failed packets'
+                                                        words wait for the host's tail
+4, all 0   ``beat_last`` inverted in ``us_rx``'s        errors: a failed foreign packet's ``lone foreign write: host
+           ``decide_good``                              words stay out until the host's   credits 16 to 16 before its
+                                                        next tail, in four shapes         next NULL, expected 10``
+4, ctl 94  ``open_q && open_queued_q`` inverted in      the same, with the packets        ``stalled foreign write
+           ``us_rx``'s failed-entry flag                checked while they wait stalled   failing behind a good one
+                                                                                          ...``
+4, ctl 93  Keepalive term of ``null_due`` stuck at 1    every run: the link ends check    ``host: NULL without cause:
+                                                        that each NULL has a changed      returned 16 as in the last
+                                                        count or comes 1024 cycles after  tail, 16.0 cycles after the
+                                                        the last start                    last start``
+4, ctl 92  Idle counter of ``link_tx`` wraps at 256     credits: NULL delay after 36 to   ``downstream NULL delay
+                                                        940 idle cycles, dense around     varies by 29.5 cycles with
+                                                        256, 512 and 768                  the idle time``
+4, all 17  Clock gate of ``us_rx`` byte 101 never       ordering: twelve foreign 6-word   ``READ_RESP ... word 0 is
+           enabled                                      writes of random data wait whole  8cd300e4a058c5c8, expected
+                                                        in the full input buffer, then    8cd3b5e4a058c5c8`` (bytes
+                                                        are read back                     37 and 70 fail too)
+4, ctl 95  ``drop_event_q`` of ``us_rx`` kept through   resets: a chip reset 0 to 16      ``drop counters not cleared
+           reset                                        cycles after a dropped request,   by a chip reset``
+                                                        drop counters read 0 after it
+========== ============================================ ================================= ============================
+
+The NULL check also fails a copy whose idle threshold is 16 cycles in place of 32 (``NULL with returned 514 only
+17.0 cycles after the last packet, before 32 idle cycles``). The credit cases first passed on the copies for two
+reasons that the bench now rules out: back-to-back packets with free downstream credit pass straight through and
+are never queued, so the cases hold the downstream credit and check at the pins that the second packet was queued
+and left before its own tail; and a packet's own good tail returns, through the count comparison, every word of it
+taken back before that tail, so only words that leave after the tail show the fault.
+
+The command's survivor 95 keeps a register without its reset. A register so kept still clocks through the chip
+reset, which is at least ten cycles long, and samples the drop pulse, which is low while the receiver is held in
+reset, so it reads 0 when the reset ends: reasoned equal to the design, while the resets case catches the same
+register holding its value through the reset. Survivor 98 is proven equal to the design (proof-2). The other
+survivors stand as reasoned:
+
+========== ============================================ ===========================================================
+Survivor   Fault                                        Reason
+========== ============================================ ===========================================================
+4, all 13  ``active_q`` of the downstream receiver's    After a reset the receiver may run on over idle beats, but
+           link logic never reset                       ``keep_q`` is clear and ``dropped_q`` set, so no beat
+                                                        writes the FIFO or counts; the CRC run from zero over idle
+                                                        zeros stays zero and never matches its inverted bytes, so
+                                                        no tail is taken; the next frame beat restarts it
+4, all 16  First stage of the downstream reset          The downstream side leaves reset one ``clk_ds_rx`` cycle
+           synchronizer never reset                     earlier. The interface does not fix that release to the
+                                                        cycle, only says that it covers the synchronizers, so no
+                                                        case can expect either cycle. Not proven
+4, all 21  Read port's BIST clock of vault 0's first    BIST reads that macro on the falling edge, half a cycle
+           queue macro inverted                         early, and the word read is replaced by the next read's
+                                                        before the compare. The reads of a March element expect
+                                                        one background, so a copy with all four queue macros so
+                                                        changed passes the bist run and both fault runs
+========== ============================================ ===========================================================
+
+
+proof-2
+-------
+
+Survivor 98 of the seed-4 draw gives bank 1 the response slot ``slot_next ^ first_in[0]`` in place of
+``slot_next ^ (bank_issue[0] & first_in[0])``. Bank 1 and the response slots take that slot only in a cycle in
+which bank 1 issues. Then either both slots are free and bank 0, if it holds the vault's oldest candidate, issues
+too, or one is free and only the bank of the oldest candidate issues. That rests on there being one oldest
+candidate, so on the age matrix being a strict order. e748cdf adds ``tests/formal/issue_slot_equiv.sv`` to ``make
+proofs``: SBY proves by k-induction (depth 6, smtbmc on z3) on ``vault_window`` at the chip's window depth of 8 that
+the two slots agree whenever bank 1 issues, with the age matrix held transitive. The window's own assertions,
+which constrain its requester, are removed, and its clock gates pulse freely so that the entry fields take any
+value. The script stops if the window's slot line or the chip's window depth changes. On e748cdf (5 s)::
+
+    [issue_slot_equiv] summary: engine_0 (smtbmc z3) returned pass for basecase
+    [issue_slot_equiv] summary: engine_0 (smtbmc z3) returned pass for induction
+    [issue_slot_equiv] summary: successful proof by k-induction.
+    proofs passed
+
+In a scratch copy, the same proof stating ``slot_next ^ bank_issue[0]``, which is not the design's slot, failed in
+the base case at step 5 (``DONE (FAIL, rc=2)``), and a copy of the RTL with the mutant written into
+``vault_window.sv`` stopped the script with ``proofs FAILED: vault_window.sv or the window depth no longer match
+issue_slot_equiv``.
+
+
+mutants-7 and mutants-8
+-----------------------
+
+On the bench of 47e6ccd, with the credit cases for survivors 101 and 91, the seed-3 draw caught 29 of 30 over all
+modules and 20 of 20 in control logic, with survivor 13 of that draw left as reasoned, and the seed-2 draw 28 of 30
+and 19 of 20 as before (mutants-7). On the bench of 0900095, with all the cases above, the seed-4 draw passes::
+
+    PASS  mutants      2 of 2 items passed, 386 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 13 (all): rtl/link_rx.sv:114: u_core.u_ds_rx.u_link.active_q is never reset
+            note: survivor 16 (all): rtl/lib/reset_sync.sv:18: u_core.u_rst_ds.stage1 is never reset
+            note: survivor 21 (all): rtl/lib/sram_2p_256x32.sv:28: ... inverted at pin B_BIST_CLK of
+                  u_core.u_vault0.u_wdq0.u_macro
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 95 (control): rtl/us_rx.sv:648: u_core.u_us_rx.drop_event_q is never reset
+            note: survivor 98 (control): rtl/vault_window.sv:220: u_core.u_vault0.u_window.bank_issue[0] stuck at 1
+
+seeds-5 is ``tests/run_seeds.sh`` on 0900095's bench: the twelve runs at seeds 2 to 17, 192 runs, all passed. The
+twelve runs take about 20 s together at seed 1.
+
+func-5 is the command's function checks on 0900095 with rel-14's netlists, as func-4, run in a clone of that
+commit (949 s): design, bench (17 of 17 items), coverage (99.80% of lines and 99.39% of branches by the chip
+testbench alone), gatesim (24 of 24 items, so every new case passes on the synthesized and final netlists too) and
+mutants (90% and 95%, with the seed-1 survivors 9, 24, 25 and 91) pass. The workload and bist runs are unchanged,
+and so are the figures: read interval 48 cycles, latencies 3.5 and 5.5 cycles, BIST from 19,495 to 120,595 ns.
