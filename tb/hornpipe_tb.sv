@@ -2209,6 +2209,165 @@ module hornpipe_tb;
         report_link_start();
     endtask
 
+    // One launch cycle of the bench end on one link
+    task automatic bench_end_cycle(input bit downstream);
+        if (downstream) @(posedge ds_rx_clk);
+        else @(posedge us_rx_clk);
+    endtask
+
+    // The chip's side of one link is reset while the bench end stays up. The bench end starts a NULL lead beats
+    // before it owes the answer to the chip's request, so the answer's frame cuts that NULL short at the chip while
+    // the chip is in SYNC. With lead at zero no NULL is sent, which gives the count without a cut.
+    task automatic cut_null_in_sync(input bit downstream, input int lead);
+        bit [6:0] address;
+        bit [15:0] count;
+        bit [15:0] other;
+        bit cut;
+        bit host_drops_allowed;
+        bit neighbour_drops_allowed;
+        string what;
+        realtime launch_period;
+        realtime reset_end;
+        realtime seen_before;
+        realtime request_start;
+        realtime request_end;
+        realtime null_start;
+        realtime answer_start;
+        realtime chip_null;
+        longint null_cycle;
+        longint answer_cycle;
+        int abandoned;
+        int answers;
+        int nulls;
+        int after_up;
+        address = downstream ? REG_DS_DROPS : REG_US_DROPS;
+        launch_period = downstream ? 2.0 * u_neighbour.half_period : period;
+        what = lead > 0 ? $sformatf("%s, NULL %0d beats ahead of the answer", chip_side(downstream), lead)
+                        : $sformatf("%s, no NULL at the answer", chip_side(downstream));
+        progress(what);
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+
+        // Hold the bench end's own NULLs until the one under test
+        if (downstream) u_neighbour.port.hold_null = 1'b1;
+        else u_host.port.hold_null = 1'b1;
+        seen_before = downstream ? u_neighbour.port.far_start : u_host.port.far_start;
+        nulls = downstream ? u_neighbour.port.nulls_received : u_host.port.nulls_received;
+        abandoned = downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned;
+        answers = downstream ? u_neighbour.port.answers_sent : u_host.port.answers_sent;
+
+        // Reset the chip's side. The reset may cut short a NULL that the chip is sending, which the bench end drops.
+        host_drops_allowed = u_host.port.drops_allowed;
+        neighbour_drops_allowed = u_neighbour.port.drops_allowed;
+        u_host.port.drops_allowed = 1'b1;
+        u_neighbour.port.drops_allowed = 1'b1;
+        if (downstream) reset_downstream_link();
+        else chip_reset();
+        reset_end = downstream ? u_neighbour.port.far_reset_end : $realtime;
+
+        // Find the frame of the chip's request at the bench end's pins
+        for (int i = 0; i < 600 && (downstream ? u_neighbour.port.far_start : u_host.port.far_start) == seen_before; i++)
+            bench_end_cycle(downstream);
+        request_start = downstream ? u_neighbour.port.far_start : u_host.port.far_start;
+        u_host.port.drops_allowed = host_drops_allowed;
+        u_neighbour.port.drops_allowed = neighbour_drops_allowed;
+        if (request_start == seen_before) begin
+            fail($sformatf("%s: no request from the chip after its reset", what));
+            u_host.port.hold_null = 1'b0;
+            u_neighbour.port.hold_null = 1'b0;
+            wait_up(1'b1, 1500);
+            return;
+        end
+
+        // Start the NULL in the launch cycle that lies lead cycles before the first launch after the request's last
+        // beat, where the answer becomes due
+        request_end = request_start + (INIT_BEATS - 1) * period;
+        null_cycle = -1;
+        null_start = 0;
+        if (lead > 0) begin
+            while ($realtime <= request_end - (lead + 0.5) * launch_period) bench_end_cycle(downstream);
+            if (downstream) begin
+                u_neighbour.port.hold_null = 1'b0;
+                u_neighbour.port.send_null = 1'b1;
+            end else begin
+                u_host.port.hold_null = 1'b0;
+                u_host.port.send_null = 1'b1;
+            end
+            bench_end_cycle(downstream);
+            if (downstream ? u_neighbour.port.sending_null && u_neighbour.port.sending
+                           : u_host.port.sending_null && u_host.port.sending) begin
+                null_cycle = downstream ? u_neighbour.port.last_start_cycle : u_host.port.last_start_cycle;
+                null_start = $realtime - launch_period / 2.0;
+            end
+        end
+
+        // Wait for the answer
+        for (int i = 0; i < 200 && (downstream ? u_neighbour.port.answers_sent : u_host.port.answers_sent) == answers; i++)
+            bench_end_cycle(downstream);
+        answer_cycle = downstream ? u_neighbour.port.last_start_cycle : u_host.port.last_start_cycle;
+        answer_start = $realtime - launch_period / 2.0;
+        if (downstream) u_neighbour.port.hold_null = 1'b0;
+        else u_host.port.hold_null = 1'b0;
+        if ((downstream ? u_neighbour.port.answers_sent : u_host.port.answers_sent) == answers) begin
+            fail($sformatf("%s: the %s never answered the chip's request", what, end_name(downstream)));
+            wait_up(1'b1, 1500);
+            return;
+        end
+        cut = null_cycle >= 0 && answer_cycle > null_cycle && answer_cycle - null_cycle < INIT_BEATS &&
+              (downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned) == abandoned + 1;
+
+        // Note the chip's first NULL, which it sends only in UP
+        for (int i = 0; i < 600 && (downstream ? u_neighbour.port.nulls_received : u_host.port.nulls_received) == nulls; i++)
+            bench_end_cycle(downstream);
+        chip_null = downstream ? u_neighbour.port.last_null_time : u_host.port.last_null_time;
+        if ((downstream ? u_neighbour.port.nulls_received : u_host.port.nulls_received) == nulls) chip_null = 0;
+        wait_up(1'b1, 1500);
+        board.clear_stale();
+
+        if (downstream)
+            progress($sformatf("%s: reset ends at the earliest %0t, request at the %s %0t (%0.1f cycles later), answer due %0t",
+                               what, reset_end, end_name(downstream), request_start, in_cycles(request_start - reset_end),
+                               request_end));
+        else
+            progress($sformatf("%s: reset ends %0t, request at the %s %0t (%0.1f cycles later), answer due %0t", what,
+                               reset_end, end_name(downstream), request_start, in_cycles(request_start - reset_end),
+                               request_end));
+        if (null_cycle >= 0)
+            progress($sformatf("%s: NULL starts %0t, answer starts %0t after %0d NULL beats, chip's first NULL in UP %0t",
+                               what, null_start, answer_start, answer_cycle - null_cycle, chip_null));
+        else
+            progress($sformatf("%s: no NULL, answer starts %0t, chip's first NULL in UP %0t", what, answer_start, chip_null));
+
+        // Only NULLs cut short after the chip went up may be counted
+        after_up = (downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned) - abandoned - (cut ? 1 : 0);
+        read_register(address, count);
+        read_register(downstream ? REG_US_DROPS : REG_DS_DROPS, other);
+        progress($sformatf("%s: %s reads %0d, %0d NULLs cut short after the chip went up, %s reads %0d", what,
+                           downstream ? "DS_DROPS" : "US_DROPS", count, after_up, downstream ? "US_DROPS" : "DS_DROPS",
+                           other));
+        if (lead > 0 && !cut)
+            fail($sformatf("%s: the answer did not cut the %s's NULL short, so the case went untested", what,
+                           end_name(downstream)));
+        else if (lead == 0 && (downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned) != abandoned)
+            fail($sformatf("%s: a NULL was cut short at the answer, so the count without a cut went untested", what));
+        if (count > after_up)
+            fail($sformatf("%s: %s counts %0d drops after the link start, with %0d NULLs cut short after the chip went up",
+                           what, downstream ? "DS_DROPS" : "US_DROPS", count, after_up));
+    endtask
+
+    // NULLs cut short at the chip by INIT answers in SYNC, on each link
+    task automatic sync_null_drops();
+        int leads[4] = '{0, 2, 5, 9};
+        for (int downstream = 0; downstream <= 1; downstream++) begin
+            foreach (leads[i]) cut_null_in_sync(1'(downstream), leads[i]);
+        end
+    endtask
+
+    task automatic test_sync_drops();
+        bring_up(1'b1);
+        sync_null_drops();
+    endtask
+
     // Downstream clock off frequency
     task automatic test_crossings();
         real factors[2] = '{1.01, 0.99};
@@ -2525,6 +2684,7 @@ module hornpipe_tb;
             "latency": test_latency();
             "ordering": test_ordering();
             "errors": test_errors();
+            "sync_drops": test_sync_drops();
             "credits": test_credits();
             "chain_end": test_chain_end();
             "resets": test_resets();

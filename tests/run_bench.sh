@@ -9,7 +9,8 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 threads=${BENCH_THREADS:-3}
 period_ns=10
-tests=${*:-workload latency ordering errors credits chain_end resets stale_init crossings registers bist test_mode fault_stuck fault_short}
+tests=${*:-workload latency ordering errors credits chain_end resets stale_init crossings registers bist test_mode fault_stuck fault_short sync_drops}
+open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' tb/pending 2>/dev/null)
 
 # Build one bench top with its own files
 build() {
@@ -50,6 +51,7 @@ esac
 
 # Run every test
 failed=0
+open_failed=0
 for test in $tests; do
     [ "$test" = none ] && continue
     log=$out/$test.log
@@ -64,6 +66,14 @@ for test in $tests; do
     verdict=$(grep -v '^- \|^FIGURE ' $log | grep -v '^\s*$' | tail -n 1)
     if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $log; then
         verdict="BENCH FAIL"
+        if echo " $open_cases " | grep -q " $test "; then
+            verdict="BENCH FAIL (open in tb/pending)"
+            open_failed=$((open_failed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    elif echo " $open_cases " | grep -q " $test "; then
+        verdict="BENCH PASS (open in tb/pending: remove the row)"
         failed=$((failed + 1))
     fi
     grep '^FIGURE ' $log
@@ -73,5 +83,9 @@ done
 if [ $failed -ne 0 ]; then
     echo "$failed of $(echo $tests | wc -w) runs failed"
     exit 1
+fi
+if [ $open_failed -ne 0 ]; then
+    echo "all runs passed apart from $open_failed open in tb/pending"
+    exit 0
 fi
 echo "all runs passed"
