@@ -10,7 +10,7 @@ sram=$kit/sg13g2_sram/verilog
 threads=${BENCH_THREADS:-3}
 period_ns=10
 tests=${*:-workload latency ordering errors credits chain_end resets stale_init crossings registers bist test_mode fault_stuck fault_short sync_drops}
-open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' tb/pending 2>/dev/null)
+open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' signoff/pending 2>/dev/null)
 
 # Build one bench top with its own files
 build() {
@@ -67,13 +67,13 @@ for test in $tests; do
     if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $log; then
         verdict="BENCH FAIL"
         if echo " $open_cases " | grep -q " $test "; then
-            verdict="BENCH FAIL (open in tb/pending)"
+            verdict="BENCH FAIL (open in signoff/pending)"
             open_failed=$((open_failed + 1))
         else
             failed=$((failed + 1))
         fi
     elif echo " $open_cases " | grep -q " $test "; then
-        verdict="BENCH PASS (open in tb/pending: remove the row)"
+        verdict="BENCH PASS (open in signoff/pending: remove the row)"
         failed=$((failed + 1))
     fi
     grep '^FIGURE ' $log
@@ -85,7 +85,7 @@ if [ $failed -ne 0 ]; then
     exit 1
 fi
 if [ $open_failed -ne 0 ]; then
-    echo "all runs passed apart from $open_failed open in tb/pending"
+    echo "all runs passed apart from $open_failed open in signoff/pending"
     exit 0
 fi
 echo "all runs passed"

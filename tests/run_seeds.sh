@@ -74,14 +74,14 @@ if [ $total -eq 0 ] || [ $failed -ne 0 ]; then
 fi
 echo "seed sweep passed: $total runs"
 
-# Run each open bench case of tb/pending once. It must still fail, or its row must go.
-open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' tb/pending 2>/dev/null)
+# Run each open bench case of signoff/pending once. It must still fail, or its row must go.
+open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' signoff/pending 2>/dev/null)
 for test in $open_cases; do
     run_one "$test" 1 > /dev/null
     if [ "$(cat "$out/logs/$test.1.verdict")" = PASS ]; then
-        echo "seed sweep FAILED: $test passes but stands open in tb/pending"
+        echo "seed sweep FAILED: $test passes but stands open in signoff/pending"
         exit 1
     fi
     grep '^ERROR' "$out/logs/$test.1.log" | head -n 3
-    echo "$test: fails, open in tb/pending"
+    echo "$test: fails, open in signoff/pending"
 done
