@@ -33,7 +33,9 @@ SIGNOFF OPEN: every target that the command measures is met, in every mode at ev
 antennas pass. The one item that is not passed is the routing check's `top_layer` item, which stays on a row of its
 own in `signoff/pending` as a fault of the command. The RTL is frozen at ca7d0b8: an RTL change after that needs a reason
 from a report, a review or a failing test, and the one made since (an assertion, with no change to the netlist) is
-listed in `doc/plan.rst`, section RTL freeze.
+listed in `doc/plan.rst`, section RTL freeze. A directed bench case added since, `sync_drops`, fails on the frozen
+RTL: both receivers count a NULL that the INIT answer cuts short while the link is in SYNC. It stands open in
+`signoff/pending` beside the tool row, and its two-line RTL fix waits for a full rebuild and sign-off.
 
 Closed:
 
@@ -42,9 +44,14 @@ Closed:
   the chip testbench alone, which is what binds at a release). Since a3a644f and 7aa03b1 the bench also fills each
   bank's window with 2- and 3-word reads, runs the full BIST from the `bist_mode` pin, and times downstream link
   resets into responses leaving the FIFO with stale read data checked, which two review draws of the mutants
-  showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4). The one
-  control survivor of the seed-1 draw is proven equal to the design at its outputs by an SBY proof that `make ci`
-  runs (proof-1, b1479f6). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case).
+  showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4, func-5).
+  Since 47e6ccd and 41f1661 it also holds the credit rules of dropped and cut-through packets, the cause and timing
+  of every NULL, the drop counters across a chip reset at any moment and foreign writes through a full input
+  buffer, which the review draws at seeds 3 and 4 showed missing (mutants-6); on 0900095 the draws at seeds 2, 3
+  and 4 catch 28, 29 and 27 of 30 and 19, 20 and 18 of 20 (mutants-7, mutants-8), and the new cases pass on the
+  synthesized and final netlists (func-5). The one control survivor of the seed-1 draw, and survivor 98 of the
+  seed-4 draw, are proven equal to the design at their outputs by SBY proofs that `make ci` runs (proof-1, b1479f6;
+  proof-2, e748cdf). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case).
   Beyond the command's seed, 400 seeds of the resets run and 100 of every other run pass (seeds-1), and 2,000 more seeds of
   each of the twelve runs pass (seeds-2). `make ci` runs the twelve runs at seeds 2 to 17 too (seeds-3, 4c223f2).
 - On rel-14, as on rel-13: setup (+0.277 ns) and hold (+0.022 ns) in func, shift and bist at the slow, typical
@@ -72,6 +79,18 @@ Open, with the cause of each (details in `runs/release.rst`):
   design, tried again on rel-7 to rel-14 and routing-12 to routing-16); it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run
   can give is SIGNOFF OPEN, not SIGNOFF PASS.
+- Both receivers count a NULL that the far end cuts short with its INIT answer while the chip's side of the link
+  is in SYNC, so `US_DROPS` or `DS_DROPS` reads 1 after a link start where the interface (Link start) wants 0. The
+  directed case `sync_drops` (2d9a9d4) shows it on both links and stands open in `signoff/pending`; it runs in
+  `make bench` and in the seed sweep of `make ci`, which fail once it passes with the row still there. The cause
+  is that the receivers count cut-short and failed packets whatever the link state. The fix gates that count with
+  the link state in `us_rx` and `ds_rx`, a change of the frozen RTL that needs a full rebuild and sign-off, so it
+  has not been made; the released layout counts these drops.
+- After the chip forwards foreign packets that fail their check, their words come back to it only with the
+  neighbour's next good tail, and the chip has sent its new count only in the failed packets' tails, which the
+  neighbour drops. With nothing else to send downstream, the chip's keepalive NULL carries it, up to 1024 cycles
+  later, so later foreign packets can wait that long for credit. This follows the interface's NULL rules, and the
+  errors run allows for it.
 - A bit error that turns a NULL or INIT header into a foreign request lets its uncharged words sit in the upstream
   receiver's buffer until they are forwarded, so a good packet sent on the last credits can be dropped (R26). The
   outcome is specified and tested (the packet is dropped and counted, its credits return, the host sends it
@@ -84,11 +103,11 @@ Open, with the cause of each (details in `runs/release.rst`):
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
-- Review draws of the command's mutants at seeds 2 and 3 (mutants-4, mutants-5) leave two control mutants that no
-  test catches and that have not been analysed in full, one in each receiver (`open_queued_q` in `us_rx`,
-  `discard_q` in the downstream receiver's link logic); a trial case for the first did not catch it. Three more
-  are reasoned unobservable under the static `bist_mode` and `test_mode` pins and the reset order. The seed-1
-  draw, which binds, passes.
+- Review draws of the command's mutants at seeds 2 to 4 (mutants-7, mutants-8) leave seven survivors that no test
+  catches, each reasoned unobservable but not proven: the static `bist_mode` and `test_mode` terms (seed 2), the
+  reset of two synchronizer stages and of the downstream receiver's `active_q`, a drop pulse register without its
+  reset that still clocks through the chip reset, and the BIST read clock of one queue macro inverted (seeds 3
+  and 4; `runs/verification.rst`, mutants-6). The seed-1 draw, which binds, passes.
 - The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
@@ -119,10 +138,10 @@ d01dc96, which rebuilt rel-14 in full.
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 5526b25, rel-14 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the current bench, and at seeds 2 to 17 | met | 5526b25, rel-14; 7aa03b1, func-4 and seeds-4 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the current bench on rel-14's netlists | met | 5526b25, rel-14; 7aa03b1, func-4 |
-| Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone with the current bench (99.3% and 98.2% at rel-14) | met | 7aa03b1, func-4; 5526b25, rel-14 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2 and 3: 28 of 30 / 19 of 20 and 29 of 30 / 18 of 20 | met | 5526b25, rel-14; 7aa03b1, func-4 and mutants-5; a3a644f, mutants-4; b1479f6, proof-1 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the bench of 0900095, and at seeds 2 to 17; the directed case `sync_drops`, outside the twelve runs, fails (open) | open (`sync_drops`) | 5526b25, rel-14; 0900095, func-5 and seeds-5; 2d9a9d4, sync-drops |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the bench of 0900095 on rel-14's netlists | met | 5526b25, rel-14; 0900095, func-5 |
+| Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone with the bench of 0900095 (99.3% and 98.2% at rel-14) | met | 0900095, func-5; 5526b25, rel-14 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal | met | 5526b25, rel-14; 0900095, func-5 and mutants-8; b1479f6, proof-1; e748cdf, proof-2 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 5526b25, rel-14 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 5526b25, own-checks-14 |
@@ -154,8 +173,8 @@ d01dc96, which rebuilt rel-14 in full.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI entry: installs what it uses and runs the test command, `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep, the mutant proof, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator) |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep with the open bench cases of `signoff/pending`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator), with the directed case `sync_drops`; a case that stands open in `signoff/pending` is printed as open and must still fail |
 | `make seeds` | The twelve chip testbench runs at seeds 2 to 17 (`tests/run_seeds.sh`); the command's runs take seed 1 |
 | `make proofs` | The SBY proofs that the surviving sent-count mutant of `link_tx` and issue-slot mutant of `vault_window` are equal to the design (`tests/run_proofs.sh`) |
 | `make model` | The Murphi link and vault models (Rumur; outside CI) |
