@@ -47,8 +47,8 @@ Closed:
   showed missing (mutants-4, mutants-5), and covers 99.8% of lines and 99.4% of branches alone (func-4, func-5).
   Since 47e6ccd and 41f1661 it also holds the credit rules of dropped and cut-through packets, the cause and timing
   of every NULL, the drop counters across a chip reset at any moment and foreign writes through a full input
-  buffer, which the review draws at seeds 3 and 4 showed missing (mutants-6); on 0900095 the draws at seeds 2, 3
-  and 4 catch 28, 29 and 27 of 30 and 19, 20 and 18 of 20 (mutants-7, mutants-8), and the new cases pass on the
+  buffer, which the review draws at seeds 3 and 4 showed missing (mutants-6, mutants-7); on 0900095 the draws at
+  seeds 2, 3 and 4 catch 28, 29 and 27 of 30 and 19, 20 and 18 of 20 (mutants-8), and the new cases pass on the
   synthesized and final netlists (func-5). The one control survivor of the seed-1 draw, and survivor 98 of the
   seed-4 draw, are proven equal to the design at their outputs by SBY proofs that `make ci` runs (proof-1, b1479f6;
   proof-2, e748cdf). The credits run holds the R26 case of a NULL misread as a foreign request (r26-case).
@@ -103,7 +103,7 @@ Open, with the cause of each (details in `runs/release.rst`):
 - Margins are thin where the command judges them closest: port skew in shift is 1.152 ns against 1.2 (the own
   measure on the repaired database reads about 0.06 ns more), and hold in shift at the fast corner is +0.022 ns on a
   scan path into the SPI shifter. A change to the clock tree or the repair can tip either one.
-- Review draws of the command's mutants at seeds 2 to 4 (mutants-7, mutants-8) leave seven survivors that no test
+- Review draws of the command's mutants at seeds 2 to 4 (mutants-8) leave seven survivors that no test
   catches, each reasoned unobservable but not proven: the static `bist_mode` and `test_mode` terms (seed 2), the
   reset of two synchronizer stages and of the downstream receiver's `active_q`, a drop pulse register without its
   reset that still clocks through the chip reset, and the BIST read clock of one queue macro inverted (seeds 3
