@@ -107,7 +107,10 @@ Open, with the cause of each (details in `runs/release.rst`):
   catches, each reasoned unobservable but not proven: the static `bist_mode` and `test_mode` terms (seed 2), the
   reset of two synchronizer stages and of the downstream receiver's `active_q`, a drop pulse register without its
   reset that still clocks through the chip reset, and the BIST read clock of one queue macro inverted (seeds 3
-  and 4; `runs/verification.rst`, mutants-6). The seed-1 draw, which binds, passes.
+  and 4; `runs/verification.rst`, mutants-6). The seed-1 draw, which binds, passes. Two later draws, at seeds 5
+  and 6 (mutants-9), catch only 24 and 25 of 30 over all modules, below the command's 85%, and 17 and 18 of 20 in
+  control logic. Of their fifteen survivors, four are reasoned and one is out of the bench's time; the other ten,
+  three of them in the window's same-bank and ordering logic, are not analysed yet.
 - The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
@@ -141,7 +144,7 @@ d01dc96, which rebuilt rel-14 in full.
 | Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the bench of 0900095, and at seeds 2 to 17; the directed case `sync_drops`, outside the twelve runs, fails (open) | open (`sync_drops`) | 5526b25, rel-14; 0900095, func-5 and seeds-5; 2d9a9d4, sync-drops |
 | Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the bench of 0900095 on rel-14's netlists | met | 5526b25, rel-14; 0900095, func-5 |
 | Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone with the bench of 0900095 (99.3% and 98.2% at rel-14) | met | 0900095, func-5; 5526b25, rel-14 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal | met | 5526b25, rel-14; 0900095, func-5 and mutants-8; b1479f6, proof-1; e748cdf, proof-2 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal; at seeds 5 and 6: 24 and 25 of 30 / 17 and 18 of 20, most survivors not analysed | met at seed 1 | 5526b25, rel-14; 0900095, func-5 and mutants-8; c8f8c16, mutants-9; b1479f6, proof-1; e748cdf, proof-2 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,678 at detailed placement (the placer's count; placement equal in content to rel-5's), 37,662 logic cells after the tree, repair and spares | met | a799422, rel-8; 5526b25, rel-14 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 5526b25, own-checks-14 |
