@@ -959,6 +959,38 @@ module hornpipe_tb;
         expect_failed_words(6, "lone foreign write");
     endtask
 
+    // Sweep the arrival of downstream credit across a queued foreign write's tail, so that the write starts to leave
+    // in the cycle its own check passes. The neighbour's credit comes back with its next NULL, so only release
+    // points early in the write move the departure one cycle at a time.
+    task automatic credits_at_own_tail();
+        progress("credits of a queued foreign write that starts to leave as its tail is checked");
+        for (int offset = 20; offset <= 26; offset++) begin
+            packet_t write;
+
+            // Queue a write behind the held neighbour
+            block_forwarding(10'd600);
+            u_neighbour.hold_answers = 1'b1;
+            write = make_request(CMD_WRITE, 3'd3, 1'b0, 1'b1, 10'd620, 3'd4);
+            neighbour_first.delete(write.tag);
+            issue(write);
+
+            // Free the neighbour offset cycles into the write
+            for (int i = 0; i < 200 && !u_host.port.sent_first.exists(write.tag); i++) cycles(1);
+            cycles(offset);
+            u_neighbour.hold = 1'b0;
+            wait_sent(write.tag);
+            expect_credits_home($sformatf("neighbour freed %0d cycles into the write", offset));
+
+            // Report where the write left against its tail
+            for (int i = 0; i < 200 && !neighbour_first.exists(write.tag); i++) cycles(1);
+            if (!neighbour_first.exists(write.tag)) fail("the write never reached the neighbour");
+            else progress($sformatf("write left %0.1f cycles after its tail",
+                                    in_cycles(neighbour_first[write.tag] - u_host.port.sent_last[write.tag])));
+            u_neighbour.hold_answers = 1'b0;
+            drain();
+        end
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -1306,6 +1338,8 @@ module hornpipe_tb;
                 issue(make_request(CMD_READ, writes[n].cube, writes[n].vault, writes[n].bank, writes[n].address, 3'd4));
             drain();
         end
+
+        credits_at_own_tail();
 
         progress("traffic after the errors");
         random_traffic(40, 1'b1, 10'd0, 16);
@@ -2070,6 +2104,49 @@ module hornpipe_tb;
         expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned[0], "corrupted request without a reset");
     endtask
 
+    // Each vault's first write after a chip reset fails its check, so its data queue rewinds before any write has
+    // committed there. Writes ahead of the reset leave the queues away from zero, and the good writes that follow
+    // must be read back whole.
+    task automatic writes_across_reset();
+        packet_t writes[$];
+        int abandoned;
+        progress("chip reset between writes, a failed write first on each vault after it");
+        for (int round = 0; round < 2; round++) begin
+            // Move the write data queues
+            for (int n = 0; n < 4; n++)
+                issue(make_request(CMD_WRITE, CUBE, 1'(n), 1'(n >> 1), 10'(300 + 8 * n), 3'(1 + (n + round) % 4)));
+            drain();
+            cycles(20);
+
+            // Reset with nothing in flight
+            #(period / 2.0);
+            chip_reset();
+            wait_up(1'b1);
+            board.clear_stale();
+            abandoned = u_host.port.nulls_abandoned;
+
+            // Fail a write on each vault
+            for (int vault = 0; vault < 2; vault++)
+                send_bad(corrupted(make_request(CMD_WRITE, CUBE, 1'(vault), 1'(round), 10'(320 + 8 * vault), 3'd3), 19,
+                                   8'h80));
+
+            // Write known data and read it back
+            writes.delete();
+            for (int n = 0; n < 4; n++) begin
+                writes.push_back(make_request(CMD_WRITE, CUBE, 1'(n), 1'(n >> 1), 10'(300 + 8 * n),
+                                              3'(4 - (n + round) % 4)));
+                issue(writes[n]);
+            end
+            drain();
+            foreach (writes[n])
+                issue(make_request(CMD_READ, CUBE, writes[n].vault, writes[n].bank, writes[n].address, writes[n].length));
+            drain();
+            cycles(40);
+            expect_drops(REG_US_DROPS, 2, u_host.port.nulls_abandoned - abandoned,
+                         $sformatf("failed writes after reset %0d", round));
+        end
+    endtask
+
     task automatic test_resets();
         bit [15:0] value;
         int gaps[4] = '{-1, 6, 30, 70};
@@ -2079,6 +2156,7 @@ module hornpipe_tb;
         start_background_traffic();
 
         reset_over_drop();
+        writes_across_reset();
 
         progress("chip reset alone in mid-traffic");
         for (int round = 0; round < 3; round++) begin
@@ -2663,7 +2741,7 @@ module hornpipe_tb;
         if ($value$plusargs("seed=%d", seed)) begin end
         if ($value$plusargs("period_ns=%s", text)) period = text.atoreal();
         if (test_name == "resets" || test_name == "stale_init" || test_name == "bist") watchdog_ns = 2_000_000.0;
-        if (test_name == "credits") watchdog_ns = 1_200_000.0;
+        if (test_name == "credits" || test_name == "errors") watchdog_ns = 1_200_000.0;
         void'($urandom(seed));
         if ($test$plusargs("trace")) begin
             u_host.port.trace = 1'b1;
