@@ -109,8 +109,10 @@ Open, with the cause of each (details in `runs/release.rst`):
   reset that still clocks through the chip reset, and the BIST read clock of one queue macro inverted (seeds 3
   and 4; `runs/verification.rst`, mutants-6). The seed-1 draw, which binds, passes. Two later draws, at seeds 5
   and 6 (mutants-9), catch only 24 and 25 of 30 over all modules, below the command's 85%, and 17 and 18 of 20 in
-  control logic. Of their fifteen survivors, four are reasoned and one is out of the bench's time; the other ten,
-  three of them in the window's same-bank and ordering logic, are not analysed yet.
+  control logic. Of their fifteen survivors, four are reasoned, one is out of the bench's time, two are caught on
+  copies of the RTL by cases added in 3b8c7f2, and two have copies that the existing runs catch, so the command's
+  mutants differ from them; the other six, three of them in the window's same-bank and ordering logic, are not
+  analysed yet.
 - The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
@@ -141,8 +143,8 @@ d01dc96, which rebuilt rel-14 in full.
 | Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 5526b25, rel-14 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 5526b25, rel-14 and own-checks-14 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the bench of 0900095, and at seeds 2 to 17; the directed case `sync_drops`, outside the twelve runs, fails (open) | open (`sync_drops`) | 5526b25, rel-14; 0900095, func-5 and seeds-5; 2d9a9d4, sync-drops |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the bench of 0900095 on rel-14's netlists | met | 5526b25, rel-14; 0900095, func-5 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2; the same with the bench of 0900095, and at seeds 2 to 17, and with the bench of 3b8c7f2 in CI; the directed case `sync_drops`, outside the twelve runs, fails (open) | open (`sync_drops`) | 5526b25, rel-14; 0900095, func-5 and seeds-5; 3b8c7f2, func-6 and ci-36; 2d9a9d4, sync-drops |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), also with the benches of 0900095 and 3b8c7f2 on rel-14's netlists | met | 5526b25, rel-14; 0900095, func-5; 3b8c7f2, func-6 |
 | Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone with the bench of 0900095 (99.3% and 98.2% at rel-14) | met | 0900095, func-5; 5526b25, rel-14 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 (26 of 30 / 19 of 20 by the chip testbench alone); the control survivor proven equal to the design by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal; at seeds 5 and 6: 24 and 25 of 30 / 17 and 18 of 20, most survivors not analysed | met at seed 1 | 5526b25, rel-14; 0900095, func-5 and mutants-8; c8f8c16, mutants-9; b1479f6, proof-1; e748cdf, proof-2 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
@@ -169,7 +171,7 @@ d01dc96, which rebuilt rel-14 in full.
 | Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 64ac563, views-15; 5526b25, views-16 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (lock is not applicable in a clone), routing open on its tool row alone | open | 5526b25, rel-14; d01dc96, repro-5 (clean `make signoff`) |
 | Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; rel-14's ECO stage repeats byte for byte; a clean `make signoff` gives rel-14's report, own-check figures and views | met | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); 5526b25, ant-2 (rel-14's ECO stage, run twice); d01dc96, repro-5 (rel-14's, in full) |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 16 min 44 s with the machine free, with the seed sweep, the mutant proof and the new bench cases; 16 min 44 s beside a clean `make gds`, with both mutant proofs and the open `sync_drops` case; beside a clean `make signoff`, 16 min 11 s and 16 min 26 s with all of these, 12 min 14 s with the seed sweep and the mutant proof, and 14 min 33 s with the seed sweep; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | 4bcb50d, ci-35; d9c6466, ci-34; 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 16 min 44 s with the machine free, with the seed sweep, the mutant proof and the new bench cases; 16 min 16 s and 16 min 44 s beside a clean `make gds`, with both mutant proofs and the open `sync_drops` case; beside a clean `make signoff`, 16 min 11 s and 16 min 26 s with all of these, 12 min 14 s with the seed sweep and the mutant proof, and 14 min 33 s with the seed sweep; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | 3b8c7f2, ci-36; 4bcb50d, ci-35; d9c6466, ci-34; 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
 
