@@ -85,7 +85,9 @@ Open, with the cause of each (details in `runs/release.rst`):
   `make bench` and in the seed sweep of `make ci`, which fail once it passes with the row still there. The cause
   is that the receivers count cut-short and failed packets whatever the link state. The fix gates that count with
   the link state in `us_rx` and `ds_rx`, a change of the frozen RTL that needs a full rebuild and sign-off, so it
-  has not been made; the released layout counts these drops.
+  has not been made; the released layout counts these drops. A trial rebuild with the fix in a scratch clone
+  (fix-1) passed the bench but stopped at the antenna ECO with one violation left, and read -0.789 ns of setup in
+  the flow before it, so the fix needs back-end work too.
 - After the chip forwards foreign packets that fail their check, their words come back to it only with the
   neighbour's next good tail, and the chip has sent its new count only in the failed packets' tails, which the
   neighbour drops. With nothing else to send downstream, the chip's keepalive NULL carries it, up to 1024 cycles
