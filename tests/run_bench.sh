@@ -10,7 +10,7 @@ sram=$kit/sg13g2_sram/verilog
 threads=${BENCH_THREADS:-3}
 period_ns=10
 tests=${*:-workload latency ordering errors credits chain_end resets stale_init crossings registers bist test_mode fault_stuck fault_short sync_drops}
-open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' signoff/pending 2>/dev/null)
+open_cases=$(awk '!/^#/ && $1 ~ /^bench_/ {print substr($1, 7)}' signoff/pending 2>/dev/null)
 
 # Build one bench top with its own files
 build() {

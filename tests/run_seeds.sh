@@ -74,8 +74,8 @@ if [ $total -eq 0 ] || [ $failed -ne 0 ]; then
 fi
 echo "seed sweep passed: $total runs"
 
-# Run each open bench case of signoff/pending once. It must still fail, or its row must go.
-open_cases=$(awk '!/^#/ && NF && $1 !~ /:/ {print $1}' signoff/pending 2>/dev/null)
+# Run each open bench case of signoff/pending (key bench_NAME) once. It must still fail, or its row must go.
+open_cases=$(awk '!/^#/ && $1 ~ /^bench_/ {print substr($1, 7)}' signoff/pending 2>/dev/null)
 for test in $open_cases; do
     run_one "$test" 1 > /dev/null
     if [ "$(cat "$out/logs/$test.1.verdict")" = PASS ]; then

@@ -81,7 +81,7 @@ Open, with the cause of each (details in `runs/release.rst`):
   can give is SIGNOFF OPEN, not SIGNOFF PASS.
 - Both receivers count a NULL that the far end cuts short with its INIT answer while the chip's side of the link
   is in SYNC, so `US_DROPS` or `DS_DROPS` reads 1 after a link start where the interface (Link start) wants 0. The
-  directed case `sync_drops` (2d9a9d4) shows it on both links and stands open in `signoff/pending`; it runs in
+  directed case `sync_drops` (2d9a9d4) shows it on both links and stands open in `signoff/pending` (key `bench_sync_drops`); it runs in
   `make bench` and in the seed sweep of `make ci`, which fail once it passes with the row still there. The cause
   is that the receivers count cut-short and failed packets whatever the link state. The fix gates that count with
   the link state in `us_rx` and `ds_rx`, a change of the frozen RTL that needs a full rebuild and sign-off, so it
@@ -114,7 +114,7 @@ Open, with the cause of each (details in `runs/release.rst`):
   control logic. Of their fifteen survivors, four are reasoned, one is out of the bench's time, two are caught on
   copies of the RTL by cases added in 3b8c7f2, and two have copies that the existing runs catch, so the command's
   mutants differ from them; the other six, three of them in the window's same-bank and ordering logic, are not
-  analysed yet.
+  analysed yet. Those two draws stand in `signoff/pending` under the project's own key `mutant_review_draws`.
 - The flow's own timing after the repair reads setup misses of up to 0.49 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
 
