@@ -122,7 +122,7 @@ module ds_rx (
         end else begin
             if (beat_first) begin
                 keep_q <= keep_now;
-                dropped_q <= ~(first_link | (first_command == 3'd7) | (first_response & rx_link_up));
+                dropped_q <= ~rx_link_up | ~(first_link | (first_command == 3'd7) | first_response);
             end else if (beat_valid) begin
                 if (drop_now || beat_last) begin
                     keep_q <= 1'b0;

@@ -237,7 +237,7 @@ module us_rx (
         end else begin
             if (beat_first) begin
                 kind_q <= overflow ? KIND_NONE : first_kind;
-                dropped_q <= overflow || (first_kind == KIND_NONE);
+                dropped_q <= overflow || (first_kind == KIND_NONE) || !link_up;
                 packet_words_q <= (accepted_now && !overflow) ? 3'd1 : 3'd0;
             end else if (beat_valid) begin
                 if (drop_now) begin
