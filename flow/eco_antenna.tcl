@@ -17,126 +17,163 @@ set dbu [$block getDefUnits]
 # The deck also counts the Metal1 of the pin, which the router leaves out; on the one net that it marked, that was
 # 1.9% more than the router's figure, and 5% gives room for that.
 set ratio_share 0.95
-set report $out_dir/reports/antenna_eco_antenna_ratios.rpt
-check_antennas -verbose -report_file $report
-set file [open $report r]
-set nets 0
-set pin ""
-set ratio ""
-set worst {}
-while {[gets $file line] >= 0} {
-    set line [string trim $line]
-    switch -glob -- $line {
-        "Net: *" {
-            incr nets
-            set pin ""
-        }
-        "Pin: *" {
-            if {![regexp {^Pin: +(\S+) \(\S+\)$} $line -> pin]} {
-                error "eco_antenna: cannot read '$line' in $report"
+
+# Read a verbose antenna report into a dictionary of gate pin and its largest share of a limit, for the pins at
+# ratio_share or more; any line that is not understood stops the stage
+proc near_limit_pins {report} {
+    set file [open $report r]
+    set nets 0
+    set pin ""
+    set ratio ""
+    set worst {}
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        switch -glob -- $line {
+            "Net: *" {
+                incr nets
+                set pin ""
             }
-            set ratio ""
-        }
-        "" -
-        "Layer: *" {
-            set ratio ""
-        }
-        "Partial area ratio: *" -
-        "Cumulative area ratio: *" {
-            set ratio [string trim [string range $line [expr {[string first : $line] + 1}] end]]
-            if {![string is double -strict $ratio]} {
-                error "eco_antenna: cannot read '$line' in $report"
+            "Pin: *" {
+                if {![regexp {^Pin: +(\S+) \(\S+\)$} $line -> pin]} {
+                    error "eco_antenna: cannot read '$line' in $report"
+                }
+                set ratio ""
             }
-        }
-        "Required ratio: *" {
-            set required [lindex [split [string trim [string range $line 15 end]]] 0]
-            if {$ratio eq "" || $pin eq "" || ![string is double -strict $required]} {
-                error "eco_antenna: cannot read '$line' in $report"
+            "" -
+            "Layer: *" {
+                set ratio ""
             }
-            if {$required > 0 && $ratio >= $ratio_share * $required} {
-                set share [expr {$ratio / $required}]
-                if {![dict exists $worst $pin] || [dict get $worst $pin] < $share} {
-                    dict set worst $pin $share
+            "Partial area ratio: *" -
+            "Cumulative area ratio: *" {
+                set ratio [string trim [string range $line [expr {[string first : $line] + 1}] end]]
+                if {![string is double -strict $ratio]} {
+                    error "eco_antenna: cannot read '$line' in $report"
                 }
             }
-            set ratio ""
-        }
-        default {
-            error "eco_antenna: cannot read '$line' in $report"
+            "Required ratio: *" {
+                set required [lindex [split [string trim [string range $line 15 end]]] 0]
+                if {$ratio eq "" || $pin eq "" || ![string is double -strict $required]} {
+                    error "eco_antenna: cannot read '$line' in $report"
+                }
+                if {$required > 0 && $ratio >= $::ratio_share * $required} {
+                    set share [expr {$ratio / $required}]
+                    if {![dict exists $worst $pin] || [dict get $worst $pin] < $share} {
+                        dict set worst $pin $share
+                    }
+                }
+                set ratio ""
+            }
+            default {
+                error "eco_antenna: cannot read '$line' in $report"
+            }
         }
     }
-}
-close $file
-if {$nets == 0} {
-    error "eco_antenna: no nets in $report"
-}
-set eco_pins [lsort [dict keys $worst]]
-puts "ECO: $nets nets read, [llength $eco_pins] gate pins at [expr {round($ratio_share * 100)}]% or more of a limit"
-foreach pin $eco_pins {
-    puts [format "ECO: %s at %.1f%% of its limit" $pin [expr {100.0 * [dict get $worst $pin]}]]
+    close $file
+    if {$nets == 0} {
+        error "eco_antenna: no nets in $report"
+    }
+    puts "ECO: $nets nets read in [file tail $report], [dict size $worst] gate pins at\
+        [expr {round($::ratio_share * 100)}]% or more of a limit"
+    return $worst
 }
 
+# Rounds: a diode moves the route of its net, and the new route can bring another gate of that net near its limit
+# (fix-1: after one round a second gate of a protected net read 233.9 times its gate area on Metal3 against 200).
+# So each round reads the routed design again and protects the gates that are newly near a limit, in up to three
+# rounds of diodes; a gate still near a limit after them, or one that has a diode and is still near its limit, stops
+# the stage.
 set diode_master [$db findMaster sg13g2_antennanp]
-set touched {}
-set diodes {}
+set protected {}
 set index 0
-foreach pin $eco_pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-        error "eco_antenna: no instance $inst_name"
+set max_rounds 4
+set routed 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set report $out_dir/reports/antenna_eco_antenna_ratios_$round.rpt
+    check_antennas -verbose -report_file $report
+    set worst [near_limit_pins $report]
+    set eco_pins {}
+    foreach pin [lsort [dict keys $worst]] {
+        puts [format "ECO: round %d: %s at %.1f%% of its limit" $round $pin [expr {100.0 * [dict get $worst $pin]}]]
+        if {[lsearch -exact $protected $pin] >= 0} {
+            error "eco_antenna: $pin has a diode and is still near its limit"
+        }
+        lappend eco_pins $pin
     }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
-        error "eco_antenna: no connected pin $pin"
+    if {[llength $eco_pins] == 0} {
+        break
     }
-    set net [$iterm getNet]
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$index]
-    incr index
-    lassign [$inst getLocation] x y
-    $diode setOrient [$inst getOrient]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend diodes $diode
-    lappend touched $net
-    puts "ECO: diode [$diode getName] on net [$net getName] at $pin"
-}
+    if {$round == $max_rounds} {
+        error "eco_antenna: gates still near a limit after [expr {$max_rounds - 1}] rounds of diodes"
+    }
+    incr routed
 
-# Start an incremental global route, then legalize the diodes with every other cell held in place
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set touched {}
+    set diodes {}
+    foreach pin $eco_pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst == "NULL"} {
+            error "eco_antenna: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+            error "eco_antenna: no connected pin $pin"
+        }
+        set net [$iterm getNet]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_$index]
+        incr index
+        lassign [$inst getLocation] x y
+        $diode setOrient [$inst getOrient]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes $diode
+        lappend touched $net
+        lappend protected $pin
+        puts "ECO: round $round: diode [$diode getName] on net [$net getName] at $pin"
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-foreach diode $diodes {
-    lassign [$diode getLocation] x y
-    puts [format "ECO: %s placed at %.2f %.2f um" [$diode getName] [expr {double($x) / $dbu}] \
-        [expr {double($y) / $dbu}]]
-}
 
-# Route the touched nets again
-foreach net $touched {
-    if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Start an incremental global route, then legalize the diodes with every other cell held in place
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    foreach diode $diodes {
+        lassign [$diode getLocation] x y
+        puts [format "ECO: %s placed at %.2f %.2f um" [$diode getName] [expr {double($x) / $dbu}] \
+            [expr {double($y) / $dbu}]]
+    }
+
+    # Route the touched nets again
+    foreach net $touched {
+        if {[$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_antenna_$round.rpt
+    detailed_route -output_drc $out_dir/reports/eco_antenna_drc_$round.rpt -verbose 1
+    global_connect
 }
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_antenna.rpt
-detailed_route -output_drc $out_dir/reports/eco_antenna_drc.rpt -verbose 1
-global_connect
 
 # Stop on any routing or antenna violation that the ECO leaves
-set drc_markers [detailed_route_num_drvs]
+# With no round routed, the database is the routed input, whose routing violations the route stages counted
+if {$routed > 0} {
+    set drc_markers [detailed_route_num_drvs]
+} else {
+    puts "ECO: no gate near a limit, the routed database is unchanged"
+    set drc_markers 0
+}
 set antenna_nets [check_antennas -report_file $out_dir/reports/antenna_eco_antenna.rpt]
 puts "ECO: $drc_markers routing violations and $antenna_nets antenna violations after the antenna ECO"
 if {$drc_markers > 0 || $antenna_nets > 0} {
