@@ -539,4 +539,8 @@ Commit     Change                                                      Reason
 2cdbd69    Assertion on the BIST result gate in ``hornpipe_core``      rel-1 output setup in bist (-1.33 ns): the
            (no change to the synthesized netlist)                      bist SDC leaves the gate's paths untimed, and
                                                                        the assertion checks why that is safe
+79cd168    ``us_rx`` and ``ds_rx`` count a dropped packet only with    failing bench case ``sync_drops``: a NULL that
+           the link up (the drop itself is unchanged)                  the INIT answer cuts short in SYNC was
+                                                                       counted, where the interface (Link start)
+                                                                       drops packets in SYNC without counting them
 =========  ==========================================================  =============================================
