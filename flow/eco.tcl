@@ -92,10 +92,20 @@ if {$open > 0} {
         }
         set driver_inst [$driver getInst]
         set driver_master [[$driver_inst getMaster] getName]
-        if {![regexp {^sg13g2_buf_[124]$} $driver_master] ||
-                [get_property [get_pins [$driver_inst getName]/X] slew_max] <= 0.25} {
+        if {![regexp {^sg13g2_buf_[124]$} $driver_master]} {
             continue
         }
+
+        # Treat every driver that a flip-flop feeds, and any other with a slow edge
+        # A driver with a fast edge can still sit far from its flip-flop. On fix-2 the SPI output's sg13g2_buf_4 had a
+        # 0.246 ns edge, under the 0.25 ns bar, but lay 519 um from its register, whose output then drove 148 fF, and
+        # the shift-mode output missed setup by 0.47 ns.
+        set source [[[$driver_inst findITerm A] getNet] getFirstOutput]
+        set from_flop [expr {$source != "NULL" && [[[$source getInst] getMaster] isSequential]}]
+        if {!$from_flop && [get_property [get_pins [$driver_inst getName]/X] slew_max] <= 0.25} {
+            continue
+        }
+
         # A medium driver gets a larger buffer than a small one: on gate-2 the SPI output's sg13g2_buf_4 gave the pad
         # a 0.34 ns edge, which cost the shift-mode output about 0.3 ns against rel-6's sg13g2_buf_8.
         set buffer_cell [expr {$driver_master eq "sg13g2_buf_4" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
@@ -105,8 +115,7 @@ if {$open > 0} {
         # On rel-7 the SPI output register drove 91 fF to its pad driver 236 um away and to a scan input, and the
         # shift-mode output missed setup by 0.004 ns. The move waits for the legalization below, since timing
         # commands stop on a moved cell's parasitics (EST-0104).
-        set source [[[$driver_inst findITerm A] getNet] getFirstOutput]
-        if {$source != "NULL" && [[[$source getInst] getMaster] isSequential]} {
+        if {$from_flop} {
             lassign [[$source getInst] getLocation] x y
             dict set moved_drivers [$driver_inst getName] [list $x $y]
         }
