@@ -2501,6 +2501,8 @@ module hornpipe_tb;
     task automatic test_registers();
         bit [15:0] value;
         bit [6:0] unmapped[8] = '{7'h08, 7'h09, 7'h0F, 7'h10, 7'h20, 7'h40, 7'h55, 7'h7F};
+        realtime sck_half_periods[4] = '{50.0, 55.556, 71.429, 100.0};
+        realtime fast_half_period = u_spi.half_period;
         bring_up(1'b1);
         start_background_traffic();
         traffic_on = 1'b1;
@@ -2528,6 +2530,21 @@ module hornpipe_tb;
             write_register(REG_SCRATCH, 16'(1 << bit_index));
             expect_register(REG_SCRATCH, 16'hFFFF, 16'(1 << bit_index), "SCRATCH walking one");
         end
+
+        // Move SCK off the clk_core grid: 10 MHz a quarter cycle late, then 9, 7 and 5 MHz, which drift against it
+        progress("SCRATCH over SPI clocks off the clk_core grid");
+        #(period / 4.0);
+        foreach (sck_half_periods[i]) begin
+            u_spi.half_period = sck_half_periods[i];
+            write_register(REG_SCRATCH, 16'h6C93 ^ 16'(i));
+            expect_register(REG_SCRATCH, 16'hFFFF, 16'h6C93 ^ 16'(i),
+                            $sformatf("SCRATCH with a %0.1f ns SCK period", 2.0 * sck_half_periods[i]));
+        end
+
+        // Return to 10 MHz on the clk_core grid
+        u_spi.half_period = fast_half_period;
+        @(posedge us_rx_clk);
+
         write_register(REG_SCRATCH, 16'hA55A);
         expect_register(REG_SCRATCH, 16'hFFFF, 16'hA55A, "SCRATCH");
 
