@@ -2585,6 +2585,36 @@ module hornpipe_tb;
             expect_drops(REG_DS_DROPS, 1, u_neighbour.port.nulls_abandoned - abandoned_down, "DS_DROPS");
             expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS after clearing");
         end
+
+        // A read takes its register after the 8th SCK edge, so a drop counted before the 16th waits for the next read
+        progress("a drop counted while US_DROPS is being read");
+        begin
+            bit [15:0] earlier;
+            int abandoned_up;
+            realtime sixteenth;
+            packet_t bad;
+            read_register(REG_US_DROPS, earlier);
+            abandoned_up = u_host.port.nulls_abandoned;
+            bad = corrupted(make_request(CMD_READ, CUBE, 1'b0, 1'b0, 10'd3, 3'd1), 12, 8'h01);
+            u_host.port.sent_last.delete(bad.tag);
+            fork
+                read_register(REG_US_DROPS, value);
+                begin
+                    repeat (8) @(posedge spi_sck);
+                    cycles(10);
+                    issue_bad(bad);
+                    repeat (8) @(posedge spi_sck);
+                    sixteenth = $realtime;
+                end
+            join
+            if (!u_host.port.sent_last.exists(bad.tag) || u_host.port.sent_last[bad.tag] > sixteenth - 20 * period)
+                fail("the corrupted READ ended too late to be dropped inside the read, so the case went untested");
+            if (value != earlier)
+                fail($sformatf("US_DROPS reads 0x%04h with a drop after its 8th SCK edge, expected 0x%04h from that edge",
+                               value, earlier));
+            cycles(100);
+            expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
+        end
         check_credits(1'b1);
     endtask
 
