@@ -1,5 +1,35 @@
 // Hornpipe-AMB chip testbench
 
+// Gated clocks in scan shift
+module clock_gate_check (
+    input logic gclk
+);
+
+    int pulses = 0;
+
+    // Qualify with the pins rather than the cell's SCE, so that a gate cut off from scan_en is seen
+    always @(posedge gclk) begin
+        if (hornpipe_tb.test_mode && hornpipe_tb.scan_en) pulses++;
+    end
+
+    always @(posedge hornpipe_tb.scan_en) pulses = 0;
+
+    // Compare with the clk_core cycles of the shift as scan_en falls
+    always @(negedge hornpipe_tb.scan_en) begin
+        if (hornpipe_tb.test_mode) begin
+            hornpipe_tb.clock_gates_checked++;
+            if (pulses != hornpipe_tb.shift_cycles)
+                hornpipe_tb.fail($sformatf("%m: %0d gated clock pulses in %0d shift cycles", pulses,
+                                           hornpipe_tb.shift_cycles));
+        end
+    end
+
+endmodule
+
+bind sg13g2_slgcp_1 clock_gate_check u_shift_check (
+    .gclk (GCLK)
+);
+
 module hornpipe_tb;
 
     import link_pkg::*;
@@ -116,6 +146,8 @@ module hornpipe_tb;
     packet_t last_forwarded;
     realtime neighbour_first[bit [7:0]];
     bit [7:0] forbidden_tags[$];
+    int shift_cycles = 8;
+    int clock_gates_checked = 0;
 
     task automatic fail(string text);
         errors++;
@@ -2469,6 +2501,8 @@ module hornpipe_tb;
     task automatic test_registers();
         bit [15:0] value;
         bit [6:0] unmapped[8] = '{7'h08, 7'h09, 7'h0F, 7'h10, 7'h20, 7'h40, 7'h55, 7'h7F};
+        realtime sck_half_periods[4] = '{50.0, 55.556, 71.429, 100.0};
+        realtime fast_half_period = u_spi.half_period;
         bring_up(1'b1);
         start_background_traffic();
         traffic_on = 1'b1;
@@ -2496,6 +2530,21 @@ module hornpipe_tb;
             write_register(REG_SCRATCH, 16'(1 << bit_index));
             expect_register(REG_SCRATCH, 16'hFFFF, 16'(1 << bit_index), "SCRATCH walking one");
         end
+
+        // Move SCK off the clk_core grid: 10 MHz a quarter cycle late, then 9, 7 and 5 MHz, which drift against it
+        progress("SCRATCH over SPI clocks off the clk_core grid");
+        #(period / 4.0);
+        foreach (sck_half_periods[i]) begin
+            u_spi.half_period = sck_half_periods[i];
+            write_register(REG_SCRATCH, 16'h6C93 ^ 16'(i));
+            expect_register(REG_SCRATCH, 16'hFFFF, 16'h6C93 ^ 16'(i),
+                            $sformatf("SCRATCH with a %0.1f ns SCK period", 2.0 * sck_half_periods[i]));
+        end
+
+        // Return to 10 MHz on the clk_core grid
+        u_spi.half_period = fast_half_period;
+        @(posedge us_rx_clk);
+
         write_register(REG_SCRATCH, 16'hA55A);
         expect_register(REG_SCRATCH, 16'hFFFF, 16'hA55A, "SCRATCH");
 
@@ -2535,6 +2584,36 @@ module hornpipe_tb;
             expect_drops(REG_US_DROPS, 2, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS");
             expect_drops(REG_DS_DROPS, 1, u_neighbour.port.nulls_abandoned - abandoned_down, "DS_DROPS");
             expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS after clearing");
+        end
+
+        // A read takes its register after the 8th SCK edge, so a drop counted before the 16th waits for the next read
+        progress("a drop counted while US_DROPS is being read");
+        begin
+            bit [15:0] earlier;
+            int abandoned_up;
+            realtime sixteenth;
+            packet_t bad;
+            read_register(REG_US_DROPS, earlier);
+            abandoned_up = u_host.port.nulls_abandoned;
+            bad = corrupted(make_request(CMD_READ, CUBE, 1'b0, 1'b0, 10'd3, 3'd1), 12, 8'h01);
+            u_host.port.sent_last.delete(bad.tag);
+            fork
+                read_register(REG_US_DROPS, value);
+                begin
+                    repeat (8) @(posedge spi_sck);
+                    cycles(10);
+                    issue_bad(bad);
+                    repeat (8) @(posedge spi_sck);
+                    sixteenth = $realtime;
+                end
+            join
+            if (!u_host.port.sent_last.exists(bad.tag) || u_host.port.sent_last[bad.tag] > sixteenth - 20 * period)
+                fail("the corrupted READ ended too late to be dropped inside the read, so the case went untested");
+            if (value != earlier)
+                fail($sformatf("US_DROPS reads 0x%04h with a drop after its 8th SCK edge, expected 0x%04h from that edge",
+                               value, earlier));
+            cycles(100);
+            expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
         end
         check_credits(1'b1);
     endtask
@@ -2646,6 +2725,20 @@ module hornpipe_tb;
         bit [7:0] beats[$];
         bit [31:0] frame;
         int abandoned;
+
+        // Shift with the chip still held in reset, which test mode bypasses. The reset returns with test_mode low.
+        progress("scan shift: every clock gate passes clk_core while scan_en is high");
+        cycles(4);
+        @(negedge us_rx_clk);
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        repeat (shift_cycles) @(negedge us_rx_clk);
+        scan_en = 1'b0;
+        @(negedge us_rx_clk);
+        test_mode = 1'b0;
+        progress($sformatf("%0d clock gates checked over %0d shift cycles", clock_gates_checked, shift_cycles));
+        if (clock_gates_checked == 0) fail("no clock gate seen in shift, so the case went untested");
+
         bring_up(1'b1);
         random_traffic(20, 1'b1, 10'd0, 32);
         drain();
