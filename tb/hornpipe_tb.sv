@@ -652,6 +652,27 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Of ten reads of one word, two take the response slots and eight fill the window while credits are zero. A read
+    // of another word then follows every eighth one, so that each takes the entry the oldest read left, one entry
+    // further each round, and waits there while every other entry in turn holds the bank's oldest ready read.
+    task automatic lone_reads_among_same_word(input bit vault, input bit bank);
+        fill_host_credits();
+
+        // Queue the reads while credits are zero
+        for (int n = 0; n < 10; n++) issue(make_request(CMD_READ, CUBE, vault, bank, 10'd960, 3'd1));
+        for (int round = 0; round < 8; round++) begin
+            issue(make_request(CMD_READ, CUBE, vault, bank, 10'(964 + 2 * round), 3'd1));
+            if (round < 7) begin
+                for (int n = 0; n < 8; n++) issue(make_request(CMD_READ, CUBE, vault, bank, 10'd960, 3'd1));
+            end
+        end
+        cycles(300);
+
+        // Release the credits
+        u_host.hold = 1'b0;
+        drain();
+    endtask
+
     // Same-word order, response slots and the write data queue port
     task automatic test_ordering();
         packet_t held[$];
@@ -766,6 +787,12 @@ module hornpipe_tb;
                 drain();
             end
         end
+
+        progress("a lone read in each window entry behind reads of one word");
+        for (int v = 0; v < 2; v++) begin
+            for (int b = 0; b < 2; b++) lone_reads_among_same_word(1'(v), 1'(b));
+        end
+
         foreign_writes_through_full_buffer();
         check_credits(1'b1);
     endtask
