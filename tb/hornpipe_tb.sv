@@ -652,6 +652,49 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Layouts of a batch queued behind a held foreign read
+    localparam int LAYOUT_PLAIN = 0;
+    localparam int LAYOUT_SPACER = 1;
+    localparam int LAYOUT_READ_BEFORE = 2;
+    localparam int LAYOUT_READ_BETWEEN = 3;
+
+    // A write and a read of its word queue behind a 4-word write to the other bank, and enter the window on
+    // successive cycles once the foreign read ahead of them leaves. The long write keeps the queue's read port for
+    // three cycles, in which the short write waits while the read's bank is idle. A request to the other vault, or a
+    // read of the busy bank, goes between them in some layouts, so that the short write and the read land in other
+    // window entries.
+    task automatic read_behind_waiting_write(input bit vault, input bit bank, input int layout);
+        packet_t blocker;
+        packet_t write;
+        packet_t read;
+        packet_t other;
+
+        // Build the batch
+        write = make_request(CMD_WRITE, CUBE, vault, bank, 10'(460 + 2 * layout), 3'd1);
+        read = make_request(CMD_READ, CUBE, vault, bank, write.address, 3'd1);
+        other = make_request(CMD_READ, CUBE, layout == LAYOUT_SPACER ? ~vault : vault,
+                             layout == LAYOUT_SPACER ? bank : ~bank, 10'd450, 3'd1);
+
+        // Queue it behind a held foreign read
+        block_forwarding(10'd680);
+        blocker = make_request(CMD_READ, 3'd3, 1'b0, 1'b0, 10'd690, 3'd1);
+        request_forwarded.delete(blocker.tag);
+        issue(blocker);
+        issue(make_request(CMD_WRITE, CUBE, vault, ~bank, 10'd440, 3'd4));
+        if (layout == LAYOUT_SPACER || layout == LAYOUT_READ_BEFORE) issue(other);
+        issue(write);
+        if (layout == LAYOUT_READ_BETWEEN) issue(other);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(20);
+        if (request_forwarded.exists(blocker.tag))
+            fail($sformatf("the foreign read left before the batch for vault %0d bank %0d was queued", vault, bank));
+
+        // Free the neighbour
+        u_neighbour.hold = 1'b0;
+        drain();
+    endtask
+
     // Of ten reads of one word, two take the response slots and eight fill the window while credits are zero. A read
     // of another word then follows every eighth one, so that each takes the entry the oldest read left, one entry
     // further each round, and waits there while every other entry in turn holds the bank's oldest ready read.
@@ -786,6 +829,12 @@ module hornpipe_tb;
                 u_host.hold = 1'b0;
                 drain();
             end
+        end
+
+        progress("reads of a word queued right behind a write to it that waits for the write data queue");
+        for (int v = 0; v < 2; v++) begin
+            for (int layout = LAYOUT_PLAIN; layout <= LAYOUT_READ_BETWEEN; layout++)
+                read_behind_waiting_write(1'(v), 1'(layout), layout);
         end
 
         progress("a lone read in each window entry behind reads of one word");
