@@ -684,6 +684,70 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Layouts of a batch queued behind a held foreign read
+    localparam int LAYOUT_PLAIN = 0;
+    localparam int LAYOUT_SPACER = 1;
+    localparam int LAYOUT_READ_BEFORE = 2;
+    localparam int LAYOUT_READ_BETWEEN = 3;
+
+    // A write and a read of its word queue behind a 4-word write to the other bank, and enter the window on
+    // successive cycles once the foreign read ahead of them leaves. The long write keeps the queue's read port for
+    // three cycles, in which the short write waits while the read's bank is idle. A request to the other vault, or a
+    // read of the busy bank, goes between them in some layouts, so that the short write and the read land in other
+    // window entries.
+    task automatic read_behind_waiting_write(input bit vault, input bit bank, input int layout);
+        packet_t blocker;
+        packet_t write;
+        packet_t read;
+        packet_t other;
+
+        // Build the batch
+        write = make_request(CMD_WRITE, CUBE, vault, bank, 10'(460 + 2 * layout), 3'd1);
+        read = make_request(CMD_READ, CUBE, vault, bank, write.address, 3'd1);
+        other = make_request(CMD_READ, CUBE, layout == LAYOUT_SPACER ? ~vault : vault,
+                             layout == LAYOUT_SPACER ? bank : ~bank, 10'd450, 3'd1);
+
+        // Queue it behind a held foreign read
+        block_forwarding(10'd680);
+        blocker = make_request(CMD_READ, 3'd3, 1'b0, 1'b0, 10'd690, 3'd1);
+        request_forwarded.delete(blocker.tag);
+        issue(blocker);
+        issue(make_request(CMD_WRITE, CUBE, vault, ~bank, 10'd440, 3'd4));
+        if (layout == LAYOUT_SPACER || layout == LAYOUT_READ_BEFORE) issue(other);
+        issue(write);
+        if (layout == LAYOUT_READ_BETWEEN) issue(other);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(20);
+        if (request_forwarded.exists(blocker.tag))
+            fail($sformatf("the foreign read left before the batch for vault %0d bank %0d was queued", vault, bank));
+
+        // Free the neighbour
+        u_neighbour.hold = 1'b0;
+        drain();
+    endtask
+
+    // Of ten reads of one word, two take the response slots and eight fill the window while credits are zero. A read
+    // of another word then follows every eighth one, so that each takes the entry the oldest read left, one entry
+    // further each round, and waits there while every other entry in turn holds the bank's oldest ready read.
+    task automatic lone_reads_among_same_word(input bit vault, input bit bank);
+        fill_host_credits();
+
+        // Queue the reads while credits are zero
+        for (int n = 0; n < 10; n++) issue(make_request(CMD_READ, CUBE, vault, bank, 10'd960, 3'd1));
+        for (int round = 0; round < 8; round++) begin
+            issue(make_request(CMD_READ, CUBE, vault, bank, 10'(964 + 2 * round), 3'd1));
+            if (round < 7) begin
+                for (int n = 0; n < 8; n++) issue(make_request(CMD_READ, CUBE, vault, bank, 10'd960, 3'd1));
+            end
+        end
+        cycles(300);
+
+        // Release the credits
+        u_host.hold = 1'b0;
+        drain();
+    endtask
+
     // Same-word order, response slots and the write data queue port
     task automatic test_ordering();
         packet_t held[$];
@@ -798,6 +862,18 @@ module hornpipe_tb;
                 drain();
             end
         end
+
+        progress("reads of a word queued right behind a write to it that waits for the write data queue");
+        for (int v = 0; v < 2; v++) begin
+            for (int layout = LAYOUT_PLAIN; layout <= LAYOUT_READ_BETWEEN; layout++)
+                read_behind_waiting_write(1'(v), 1'(layout), layout);
+        end
+
+        progress("a lone read in each window entry behind reads of one word");
+        for (int v = 0; v < 2; v++) begin
+            for (int b = 0; b < 2; b++) lone_reads_among_same_word(1'(v), 1'(b));
+        end
+
         foreign_writes_through_full_buffer();
         check_credits(1'b1);
     endtask
