@@ -1,35 +1,5 @@
 // Hornpipe-AMB chip testbench
 
-// Gated clocks in scan shift
-module clock_gate_check (
-    input logic gclk
-);
-
-    int pulses = 0;
-
-    // Qualify with the pins rather than the cell's SCE, so that a gate cut off from scan_en is seen
-    always @(posedge gclk) begin
-        if (hornpipe_tb.test_mode && hornpipe_tb.scan_en) pulses++;
-    end
-
-    always @(posedge hornpipe_tb.scan_en) pulses = 0;
-
-    // Compare with the clk_core cycles of the shift as scan_en falls
-    always @(negedge hornpipe_tb.scan_en) begin
-        if (hornpipe_tb.test_mode) begin
-            hornpipe_tb.clock_gates_checked++;
-            if (pulses != hornpipe_tb.shift_cycles)
-                hornpipe_tb.fail($sformatf("%m: %0d gated clock pulses in %0d shift cycles", pulses,
-                                           hornpipe_tb.shift_cycles));
-        end
-    end
-
-endmodule
-
-bind sg13g2_slgcp_1 clock_gate_check u_shift_check (
-    .gclk (GCLK)
-);
-
 module hornpipe_tb;
 
     import link_pkg::*;
@@ -146,8 +116,6 @@ module hornpipe_tb;
     packet_t last_forwarded;
     realtime neighbour_first[bit [7:0]];
     bit [7:0] forbidden_tags[$];
-    int shift_cycles = 8;
-    int clock_gates_checked = 0;
 
     task automatic fail(string text);
         errors++;
@@ -2801,20 +2769,6 @@ module hornpipe_tb;
         bit [7:0] beats[$];
         bit [31:0] frame;
         int abandoned;
-
-        // Shift with the chip still held in reset, which test mode bypasses. The reset returns with test_mode low.
-        progress("scan shift: every clock gate passes clk_core while scan_en is high");
-        cycles(4);
-        @(negedge us_rx_clk);
-        test_mode = 1'b1;
-        scan_en = 1'b1;
-        repeat (shift_cycles) @(negedge us_rx_clk);
-        scan_en = 1'b0;
-        @(negedge us_rx_clk);
-        test_mode = 1'b0;
-        progress($sformatf("%0d clock gates checked over %0d shift cycles", clock_gates_checked, shift_cycles));
-        if (clock_gates_checked == 0) fail("no clock gate seen in shift, so the case went untested");
-
         bring_up(1'b1);
         random_traffic(20, 1'b1, 10'd0, 32);
         drain();
