@@ -149,7 +149,9 @@ clean rebuild whose databases equal rel-8's, from commit c222f1d on rel-8's buil
 check, and from commit 03835fd on the clean rebuild of release run rel-12, with a relative build folder. They ran
 once more on release run rel-13 (commit 8dd854a), whose antenna ECO stage adds one diode to rel-8's layout, and on
 release run rel-14 (commit 5526b25), whose ECO stage adds ten by its rule, with the same figures (own-checks-13,
-own-checks-14).
+own-checks-14). The table gives the figures of release run rel-15 (commit 8437014, own-checks-15), a new layout of
+the RTL with the link-state drop count, whose antenna ECO stage adds sixteen diodes in its first round and finds
+no gate near a limit in its second.
 
 ==================== ===================================================================================
 Check                Result
@@ -159,14 +161,14 @@ Scan shift           Pass, 16 chains of 325 or 326 flops, falling-edge flops at 
 BIST and latencies   Pass on the final netlist: done and pass after 71,692 cycles, pass-through 3.5 cycles,
                      local read 5.5 cycles
 Die size             Pass, die 2782.08 um, starting utilization 53.30%
-Decap                Pass, 7.15% of logic area, lowest of 280 bins 5.65%
-Spares               Pass, 675 cells in 45 groups (1.79% of placed cells), every input tied, farthest logic
-                     cell 238 um from a group
+Decap                Pass, 7.16% of logic area, lowest of 285 bins 5.75%
+Spares               Pass, 735 cells in 49 groups (1.94% of placed cells), every input tied, farthest logic
+                     cell 221 um from a group
 Signal layers        Pass, every signal and clock wire on Metal1 to Metal5
 TopMetal2 spacing    Pass, no violation
 Pad antennas         Pass, no marker inside the 21 output pads (run pads-1 on rel-8's GDS,
-                     ``runs/release.rst``); on rel-13 and rel-14 no marker anywhere on the die
-                     (own-checks-13, own-checks-14), where rel-8 had one core net at 202.9, which the
+                     ``runs/release.rst``); on rel-13, rel-14 and rel-15 no marker anywhere on the die
+                     (own-checks-13 to own-checks-15), where rel-8 had one core net at 202.9, which the
                      antenna ECO stage repairs
 IR drop              Pass, see below
 ==================== ===================================================================================
@@ -174,12 +176,16 @@ IR drop              Pass, see below
 ========== ======== ================= ================= =====================================================
 Workload   Power    VDD drop          VSS drop          Worst place
 ========== ======== ================= ================= =====================================================
-Sustained  17.38 mW 0.213%            0.242%
-BIST       66.35 mW 5.92 mV (0.494%)  7.36 mV (0.613%)  VDD at (1284, 1486) um, VSS at (1337, 1966) um
+Sustained  17.28 mW 3.65 mV (0.304%)  7.77 mV (0.647%)  VDD at (823, 1743) um, VSS at (1730, 1618) um
+BIST       66.51 mW 7.23 mV (0.602%)  7.41 mV (0.617%)  VDD at (1182, 1418) um, VSS at (1730, 1618) um
 ========== ======== ================= ================= =====================================================
 
-BIST is the peak, at 3.8 times the sustained workload's power. The sign-off command's own IR check, fed at the
-same four points per supply with the bench's BIST window, read 0.39% on VDD and 0.50% on VSS on the same layout.
+BIST is the peak by power, at 3.8 times the sustained workload's. On VSS both workloads find their worst drop at
+the same spot, a stretch of rows beside a FIFO macro from (1660, 1600) to (1740, 1620) um, where the sustained
+workload's drop is the larger, so at that spot it is the peak. The spot is new in rel-15 (rel-14 read 0.613% for
+BIST and 0.242% for the sustained workload on VSS), both drops are within 1.6%, and its cause was not analysed. On
+rel-14 the sign-off command's own IR check, fed at the same four points per supply with the bench's BIST window,
+read 0.39% on VDD and 0.50% on VSS.
 
 The self-test fails every script on its bad input in ``tests/cases/``.
 

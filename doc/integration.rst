@@ -83,10 +83,10 @@ netlist's simulated activity. ``scripts/ir_map.py`` bins the solver's node volta
 for each square that holds nodes, the worst and mean drop. The nodes are the Metal1 supply pins of the standard
 cells, the pad ring cells' core supply pins, and one node for each supply pin of a macro, which the solver puts at a
 single point inside the macro, so a macro shows as one or two squares. The picture draws eight equal steps from
-zero to the worst drop, with the macros outlined. On rel-13 and rel-14 the worst drops are 5.92 mV on ``VDD`` and
-7.36 mV on ``VSS`` for BIST (0.494% and 0.613% of 1.2 V), and 2.55 mV and 2.90 mV for the sustained workload (0.213%
-and 0.242%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (runs views-14 and
-views-16).
+zero to the worst drop, with the macros outlined. On rel-15 the worst drops are 7.23 mV on ``VDD`` and 7.41 mV on
+``VSS`` for BIST (0.602% and 0.617% of 1.2 V), and 3.65 mV and 7.77 mV for the sustained workload (0.304% and
+0.647%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (run views-17). Both
+``VSS`` maps show their worst drop at the same spot beside a FIFO macro.
 
 Caveats
 -------
