@@ -183,7 +183,12 @@ BIST       66.51 mW 7.23 mV (0.602%)  7.41 mV (0.617%)  VDD at (1182, 1418) um, 
 BIST is the peak by power, at 3.8 times the sustained workload's. On VSS both workloads find their worst drop at
 the same spot, a stretch of rows beside a FIFO macro from (1660, 1600) to (1740, 1620) um, where the sustained
 workload's drop is the larger, so at that spot it is the peak. The spot is new in rel-15 (rel-14 read 0.613% for
-BIST and 0.242% for the sustained workload on VSS), both drops are within 1.6%, and its cause was not analysed. On
+BIST and 0.242% for the sustained workload on VSS), and both drops are within 1.6%. Its cause is in the grid. The
+TopMetal1 VSS strap at x = 1722.38 um overlaps the west edges of both FIFO macros and is stopped over them, so
+the 70 um channel between the macros and the VSS strap at x = 1646.78 um reaches VSS from the west end of its rows
+alone, while the channel's VDD strap runs through. In rel-15 the channel holds the upstream receiver's CRC logic,
+which switches with link traffic, so the sustained workload's drop rises more across it (``runs/release.rst``,
+ir-spot-1). On
 rel-14 the sign-off command's own IR check, fed at the same four points per supply with the bench's BIST window,
 read 0.39% on VDD and 0.50% on VSS.
 

@@ -77,7 +77,7 @@ Closed:
 Open, with the cause of each (details in `runs/release.rst`):
 
 - The routing check's `top_layer` item counts the chip's 51 ports on the bond pads (signoff 1.6d counts ports by
-  design, tried again on rel-7 to rel-15, routing-12 to routing-16 and fix-2); it is listed as a fault of the
+  design, tried again on rel-7 to rel-15, routing-12 to routing-17 and fix-2); it is listed as a fault of the
   command, with `scripts/check_signal_layers.tcl` standing in. Until it is resolved the best verdict that a full run
   can give is SIGNOFF OPEN, not SIGNOFF PASS.
 - After the chip forwards foreign packets that fail their check, their words come back to it only with the
@@ -117,7 +117,10 @@ Open, with the cause of each (details in `runs/release.rst`):
 - On rel-15 the own IR check finds the worst `VSS` drop of both workloads in one stretch of rows beside a FIFO
   macro, (1660, 1600) to (1740, 1620) um: 7.77 mV (0.647%) for the sustained workload and 7.41 mV (0.617%) for
   BIST, against 0.242% and 0.613% on rel-14. So at that spot the sustained workload, not BIST, gives the larger
-  drop, although BIST draws 3.8 times its power. Both are within 1.6%, and the cause of the spot was not analysed.
+  drop, although BIST draws 3.8 times its power. Both are within 1.6%. The TopMetal1 `VSS` strap that would serve
+  that channel overlaps the edges of both FIFO macros and is stopped over them, so the rows there reach `VSS` from
+  the strap 70 um to the west alone, and in rel-15 they hold the upstream receiver's CRC logic, which switches with
+  link traffic (ir-spot-1, read from rel-15's database). The grid is left as it is.
 
 `runs/signoff.csv` holds the figures that rel-15 wrote with `--record`, so the command's `record` check compares
 later full runs with them.
