@@ -86,7 +86,10 @@ single point inside the macro, so a macro shows as one or two squares. The pictu
 zero to the worst drop, with the macros outlined. On rel-15 the worst drops are 7.23 mV on ``VDD`` and 7.41 mV on
 ``VSS`` for BIST (0.602% and 0.617% of 1.2 V), and 3.65 mV and 7.77 mV for the sustained workload (0.304% and
 0.647%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (run views-17). Both
-``VSS`` maps show their worst drop at the same spot beside a FIFO macro.
+``VSS`` maps show their worst drop at the same spot beside a FIFO macro. The TopMetal1 ``VSS`` strap at
+x = 1722.38 um overlaps the west edges of both FIFO macros and is stopped over them, so the rows between the macros
+and the next ``VSS`` strap to the west reach the grid from that side alone. If you add a grid level above the
+block, or move the FIFO macros, you can give that channel a ``VSS`` strap of its own.
 
 Caveats
 -------
