@@ -88,8 +88,8 @@ zero to the worst drop, with the macros outlined. On rel-15 the worst drops are 
 0.647%), against the specification's 2% at 1.25 times the peak, which is 1.6% at the peak (run views-17). Both
 ``VSS`` maps show their worst drop at the same spot beside a FIFO macro. The TopMetal1 ``VSS`` strap at
 x = 1722.38 um overlaps the west edges of both FIFO macros and is stopped over them, so the rows between the macros
-and the next ``VSS`` strap to the west reach the grid from that side alone. If you add a grid level above the
-block, or move the FIFO macros, you can give that channel a ``VSS`` strap of its own.
+and the next ``VSS`` strap to the west reach the grid from that side alone. The spot uses 0.647% of the 1.6%
+budget. A strap offset or FIFO macro position that keeps the strap clear of the macro edges would remove it.
 
 Caveats
 -------
