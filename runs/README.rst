@@ -153,7 +153,7 @@ views-17        8437014   hand-off views     --               --        --      
 ci-40           9f1efaa   placement (CI)     --               --        --      --       not run  --     --
 routing-17      8437014   routing check only --               --        --      --       0        --     --
 ir-spot-1       8437014   IR spot reading    --               --        --      --       --       --     --
-mutants-14      d0242f5   mutants, 4 seeds   --               --      --      --       --       --     --
+mutants-14      d0242f5   mutants, 4 seeds   --               --        --      --       --       --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* fix-1 ran on b9915c6 with the two-line RTL fix of the open ``sync_drops`` case, in a scratch clone; the fix is not committed. fix-2 failed sign-off on one item outside func, the shift-mode SPI output at -0.468 ns. eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
