@@ -1191,10 +1191,10 @@ module hornpipe_tb;
 
         progress("responses with a good CRC and a length outside the command's range");
         abandoned = u_neighbour.port.nulls_abandoned;
-        for (int kind = 0; kind < 3; kind++) begin
+        for (int kind = 0; kind < 5; kind++) begin
             packet_t request;
-            bit [2:0] commands[3] = '{CMD_READ, CMD_WRITE, CMD_WRITE};
-            int lengths[3] = '{0, 3, 1};
+            bit [2:0] commands[5] = '{CMD_READ, CMD_WRITE, CMD_WRITE, CMD_READ, CMD_READ};
+            int lengths[5] = '{0, 3, 1, 5, 7};
             u_neighbour.header_lengths.push_back(lengths[kind]);
             request = make_request(commands[kind], 3'(3 + kind), 1'(kind), 1'b0, 10'(60 + kind * 4), 3'd2);
             issue(request);

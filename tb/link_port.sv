@@ -228,7 +228,11 @@ module link_port #(
         body.delete();
         for (int i = 0; i < 8; i++) body.push_back(header[8*i +: 8]);
         for (int word = 0; word < data_words(packet.command, packet.length); word++) begin
-            for (int i = 0; i < 8; i++) body.push_back(packet.data[word][8*i +: 8]);
+            bit [63:0] value;
+
+            // Pad a length beyond four with words of its own index
+            value = word < 4 ? packet.data[word] : 64'(word);
+            for (int i = 0; i < 8; i++) body.push_back(value[8*i +: 8]);
         end
         total_beats = body.size() + 8;
         beat = 0;
