@@ -1943,6 +1943,36 @@ module hornpipe_tb;
         check_traffic(400);
     endtask
 
+    // Reset one bench end between packets on a quiet link. Its INIT request then reaches a chip end in UP, which
+    // takes it as a good packet and counts no drop.
+    task automatic quiet_bench_end_reset(input bit downstream);
+        bit [6:0] address;
+        int abandoned;
+        int requests;
+        progress($sformatf("%s reset between packets on a quiet link", end_name(downstream)));
+        address = downstream ? REG_DS_DROPS : REG_US_DROPS;
+        drain();
+        cycles(100);
+        write_register(address, 16'd0);
+        abandoned = downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned;
+        requests = downstream ? u_neighbour.port.requests_sent : u_host.port.requests_sent;
+
+        // Reset the bench end while it sends nothing
+        while (downstream ? u_neighbour.port.sending : u_host.port.sending) cycles(1);
+        reset_bench_end(downstream);
+        wait_up(1'b1, 1500);
+        board.clear_stale();
+        cycles(100);
+
+        abandoned = (downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned) - abandoned;
+        requests = (downstream ? u_neighbour.port.requests_sent : u_host.port.requests_sent) - requests;
+        if (requests == 0 || abandoned != 0)
+            fail($sformatf("%0d requests and %0d NULLs cut short at the %s, so the case went untested", requests,
+                           abandoned, end_name(downstream)));
+        expect_drops(address, 0, abandoned, $sformatf("INIT request from the %s to a chip end in UP",
+                                                      end_name(downstream)));
+    endtask
+
     // The bench end is reset, and reset again around the chip's answer to its request: at a beat of the answer, or
     // offset cycles after the request's last beat. With lead at zero or more, a foreign write is sent so that the chip
     // starts forwarding it lead cycles before the neighbour's request ends, and the answer waits behind it.
@@ -2261,6 +2291,9 @@ module hornpipe_tb;
             traffic_on = 1'b0;
             reset_end_twice(1'b1, gaps[i]);
         end
+
+        quiet_bench_end_reset(1'b0);
+        quiet_bench_end_reset(1'b1);
 
         progress("downstream link reset in mid-traffic");
         traffic_on = 1'b1;
