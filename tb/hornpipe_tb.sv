@@ -1678,6 +1678,94 @@ module hornpipe_tb;
         if (longest_idle > 1024 - 48) fail("the longest idle time reached the keepalive");
     endtask
 
+    // A forwarded write cut short at the host's beat 20 leaves the chip as 20 beats. The NULL after it is allowed the
+    // same three cycles of slack as the bench ends' NULL cause check.
+    localparam int CUT_WRITE_BEATS = 20;
+    localparam int NULL_IDLE_LIMIT = 32 + 3;
+
+    // Downstream NULL cut in its tail by a forwarded write that the host then cuts short. The NULL's returned count
+    // never reached the neighbour in a whole tail, so the chip must send it again once 32 cycles pass idle.
+    task automatic null_cut_in_tail(input int launch_beat);
+        packet_t request;
+        packet_t write;
+        bit [7:0] null_beats[16];
+        bit [11:0] limit_before;
+        bit [11:0] carried;
+        bit found;
+        bit drops_allowed;
+        int beat;
+        int cut_at;
+        int idle;
+        progress("downstream NULL cut in its tail by a forwarded write that is cut short in turn");
+        drain();
+        cycles(100);
+        drops_allowed = u_neighbour.port.drops_allowed;
+        u_neighbour.port.drops_allowed = 1'b1;
+
+        // Fail a response at the chip and send the neighbour's NULL, which returns its six words in one step
+        u_neighbour.flip_beats.push_back(47);
+        u_neighbour.flip_masks.push_back(8'h80);
+        request = make_request(CMD_READ, 3'd4, 1'b0, 1'b1, 10'd720, 3'd4);
+        u_neighbour.port.sent_last.delete(request.tag);
+        issue(request);
+        for (int i = 0; i < 1000 && !u_neighbour.port.sent_last.exists(request.tag); i++) cycles(1);
+        u_neighbour.port.send_null = 1'b1;
+
+        // Find the chip's NULL that returns them
+        found = 1'b0;
+        for (int i = 0; i < 400 && !found; i++) begin
+            @(negedge ds_tx_clk);
+            found = ds_tx_frame && ds_tx_data[5:3] == CMD_NULL;
+        end
+        limit_before = u_neighbour.port.limit;
+        if (!found) begin
+            fail("no downstream NULL after a failed response, so the case went untested");
+            u_neighbour.port.drops_allowed = drops_allowed;
+            return;
+        end
+
+        // Launch the write so that its frame lands in the NULL's tail, after the returned count
+        write = make_request(CMD_WRITE, 3'd5, 1'b1, 1'b0, 10'd720, 3'd4);
+        write.data[1][63:32] = 32'd0;
+        write.extra_frame_beat = CUT_WRITE_BEATS;
+        beat = 0;
+        cut_at = -1;
+        null_beats[0] = ds_tx_data;
+        while (cut_at < 0 && beat < 40) begin
+            if (beat == launch_beat) issue_bad(write);
+            @(negedge ds_tx_clk);
+            beat++;
+            if (ds_tx_frame) cut_at = beat;
+            else if (beat < 16) null_beats[beat] = ds_tx_data;
+        end
+        carried = {null_beats[9][3:0], null_beats[8]};
+        progress($sformatf("write cut the NULL at beat %0d, after returned %0d, neighbour's limit %0d", cut_at,
+                           carried, limit_before));
+        if (cut_at < 10 || cut_at > 15 || carried == limit_before) begin
+            fail("the write did not cut the NULL after a new returned count, so the case went untested");
+            u_neighbour.port.drops_allowed = drops_allowed;
+            drain();
+            return;
+        end
+
+        // Expect the next NULL after the write's 20 beats and 32 idle cycles
+        found = 1'b0;
+        for (idle = 0; idle < 1200 && !found; idle++) begin
+            @(negedge ds_tx_clk);
+            found = ds_tx_frame && ds_tx_data[5:3] == CMD_NULL;
+        end
+        idle = idle - CUT_WRITE_BEATS;
+        progress($sformatf("next downstream NULL %0d cycles after the cut write's last beat", idle));
+        if (!found || idle > NULL_IDLE_LIMIT)
+            fail($sformatf("downstream NULL %0d cycles after a cut write, later than %0d, though the NULL it cut carried returned %0d",
+                           idle, NULL_IDLE_LIMIT, carried));
+        cycles(30);
+        if (u_neighbour.port.limit != carried)
+            fail($sformatf("neighbour's limit %0d after the chip's NULL, expected %0d", u_neighbour.port.limit, carried));
+        u_neighbour.port.drops_allowed = drops_allowed;
+        drain();
+    endtask
+
     // Credit exhaustion and recovery
     task automatic test_credits();
         packet_t request;
@@ -1713,6 +1801,7 @@ module hornpipe_tb;
         misread_null_foreign();
         misread_null_downstream();
         null_after_long_idle();
+        null_cut_in_tail(9);
 
         progress("back-pressure from the neighbour");
         u_neighbour.hold = 1'b1;
