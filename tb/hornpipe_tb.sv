@@ -1191,10 +1191,10 @@ module hornpipe_tb;
 
         progress("responses with a good CRC and a length outside the command's range");
         abandoned = u_neighbour.port.nulls_abandoned;
-        for (int kind = 0; kind < 3; kind++) begin
+        for (int kind = 0; kind < 5; kind++) begin
             packet_t request;
-            bit [2:0] commands[3] = '{CMD_READ, CMD_WRITE, CMD_WRITE};
-            int lengths[3] = '{0, 3, 1};
+            bit [2:0] commands[5] = '{CMD_READ, CMD_WRITE, CMD_WRITE, CMD_READ, CMD_READ};
+            int lengths[5] = '{0, 3, 1, 5, 7};
             u_neighbour.header_lengths.push_back(lengths[kind]);
             request = make_request(commands[kind], 3'(3 + kind), 1'(kind), 1'b0, 10'(60 + kind * 4), 3'd2);
             issue(request);
@@ -1678,6 +1678,94 @@ module hornpipe_tb;
         if (longest_idle > 1024 - 48) fail("the longest idle time reached the keepalive");
     endtask
 
+    // A forwarded write cut short at the host's beat 20 leaves the chip as 20 beats. The NULL after it is allowed the
+    // same three cycles of slack as the bench ends' NULL cause check.
+    localparam int CUT_WRITE_BEATS = 20;
+    localparam int NULL_IDLE_LIMIT = 32 + 3;
+
+    // Downstream NULL cut in its tail by a forwarded write that the host then cuts short. The NULL's returned count
+    // never reached the neighbour in a whole tail, so the chip must send it again once 32 cycles pass idle.
+    task automatic null_cut_in_tail(input int launch_beat);
+        packet_t request;
+        packet_t write;
+        bit [7:0] null_beats[16];
+        bit [11:0] limit_before;
+        bit [11:0] carried;
+        bit found;
+        bit drops_allowed;
+        int beat;
+        int cut_at;
+        int idle;
+        progress("downstream NULL cut in its tail by a forwarded write that is cut short in turn");
+        drain();
+        cycles(100);
+        drops_allowed = u_neighbour.port.drops_allowed;
+        u_neighbour.port.drops_allowed = 1'b1;
+
+        // Fail a response at the chip and send the neighbour's NULL, which returns its six words in one step
+        u_neighbour.flip_beats.push_back(47);
+        u_neighbour.flip_masks.push_back(8'h80);
+        request = make_request(CMD_READ, 3'd4, 1'b0, 1'b1, 10'd720, 3'd4);
+        u_neighbour.port.sent_last.delete(request.tag);
+        issue(request);
+        for (int i = 0; i < 1000 && !u_neighbour.port.sent_last.exists(request.tag); i++) cycles(1);
+        u_neighbour.port.send_null = 1'b1;
+
+        // Find the chip's NULL that returns them
+        found = 1'b0;
+        for (int i = 0; i < 400 && !found; i++) begin
+            @(negedge ds_tx_clk);
+            found = ds_tx_frame && ds_tx_data[5:3] == CMD_NULL;
+        end
+        limit_before = u_neighbour.port.limit;
+        if (!found) begin
+            fail("no downstream NULL after a failed response, so the case went untested");
+            u_neighbour.port.drops_allowed = drops_allowed;
+            return;
+        end
+
+        // Launch the write so that its frame lands in the NULL's tail, after the returned count
+        write = make_request(CMD_WRITE, 3'd5, 1'b1, 1'b0, 10'd720, 3'd4);
+        write.data[1][63:32] = 32'd0;
+        write.extra_frame_beat = CUT_WRITE_BEATS;
+        beat = 0;
+        cut_at = -1;
+        null_beats[0] = ds_tx_data;
+        while (cut_at < 0 && beat < 40) begin
+            if (beat == launch_beat) issue_bad(write);
+            @(negedge ds_tx_clk);
+            beat++;
+            if (ds_tx_frame) cut_at = beat;
+            else if (beat < 16) null_beats[beat] = ds_tx_data;
+        end
+        carried = {null_beats[9][3:0], null_beats[8]};
+        progress($sformatf("write cut the NULL at beat %0d, after returned %0d, neighbour's limit %0d", cut_at,
+                           carried, limit_before));
+        if (cut_at < 10 || cut_at > 15 || carried == limit_before) begin
+            fail("the write did not cut the NULL after a new returned count, so the case went untested");
+            u_neighbour.port.drops_allowed = drops_allowed;
+            drain();
+            return;
+        end
+
+        // Expect the next NULL after the write's 20 beats and 32 idle cycles
+        found = 1'b0;
+        for (idle = 0; idle < 1200 && !found; idle++) begin
+            @(negedge ds_tx_clk);
+            found = ds_tx_frame && ds_tx_data[5:3] == CMD_NULL;
+        end
+        idle = idle - CUT_WRITE_BEATS;
+        progress($sformatf("next downstream NULL %0d cycles after the cut write's last beat", idle));
+        if (!found || idle > NULL_IDLE_LIMIT)
+            fail($sformatf("downstream NULL %0d cycles after a cut write, later than %0d, though the NULL it cut carried returned %0d",
+                           idle, NULL_IDLE_LIMIT, carried));
+        cycles(30);
+        if (u_neighbour.port.limit != carried)
+            fail($sformatf("neighbour's limit %0d after the chip's NULL, expected %0d", u_neighbour.port.limit, carried));
+        u_neighbour.port.drops_allowed = drops_allowed;
+        drain();
+    endtask
+
     // Credit exhaustion and recovery
     task automatic test_credits();
         packet_t request;
@@ -1713,6 +1801,7 @@ module hornpipe_tb;
         misread_null_foreign();
         misread_null_downstream();
         null_after_long_idle();
+        null_cut_in_tail(9);
 
         progress("back-pressure from the neighbour");
         u_neighbour.hold = 1'b1;
@@ -1941,6 +2030,36 @@ module hornpipe_tb;
         if (gap < 0 && (downstream ? u_neighbour.port.answers_ignored : u_host.port.answers_ignored) == ignored)
             fail("the chip's answer to the request from before the second reset was not ignored");
         check_traffic(400);
+    endtask
+
+    // Reset one bench end between packets on a quiet link. Its INIT request then reaches a chip end in UP, which
+    // takes it as a good packet and counts no drop.
+    task automatic quiet_bench_end_reset(input bit downstream);
+        bit [6:0] address;
+        int abandoned;
+        int requests;
+        progress($sformatf("%s reset between packets on a quiet link", end_name(downstream)));
+        address = downstream ? REG_DS_DROPS : REG_US_DROPS;
+        drain();
+        cycles(100);
+        write_register(address, 16'd0);
+        abandoned = downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned;
+        requests = downstream ? u_neighbour.port.requests_sent : u_host.port.requests_sent;
+
+        // Reset the bench end while it sends nothing
+        while (downstream ? u_neighbour.port.sending : u_host.port.sending) cycles(1);
+        reset_bench_end(downstream);
+        wait_up(1'b1, 1500);
+        board.clear_stale();
+        cycles(100);
+
+        abandoned = (downstream ? u_neighbour.port.nulls_abandoned : u_host.port.nulls_abandoned) - abandoned;
+        requests = (downstream ? u_neighbour.port.requests_sent : u_host.port.requests_sent) - requests;
+        if (requests == 0 || abandoned != 0)
+            fail($sformatf("%0d requests and %0d NULLs cut short at the %s, so the case went untested", requests,
+                           abandoned, end_name(downstream)));
+        expect_drops(address, 0, abandoned, $sformatf("INIT request from the %s to a chip end in UP",
+                                                      end_name(downstream)));
     endtask
 
     // The bench end is reset, and reset again around the chip's answer to its request: at a beat of the answer, or
@@ -2261,6 +2380,9 @@ module hornpipe_tb;
             traffic_on = 1'b0;
             reset_end_twice(1'b1, gaps[i]);
         end
+
+        quiet_bench_end_reset(1'b0);
+        quiet_bench_end_reset(1'b1);
 
         progress("downstream link reset in mid-traffic");
         traffic_on = 1'b1;
