@@ -2662,6 +2662,32 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // BIST_CONFIG rewritten during a run
+    // The count is taken at the start, so a one-background run must end after one background even though
+    // BIST_CONFIG asks for all seven before it has finished.
+    task automatic bist_config_during_run();
+        bit [15:0] value;
+        realtime started;
+        progress("BIST_CONFIG rewritten to all seven backgrounds while a one-background BIST runs");
+        write_register(REG_BIST_CONFIG, 16'd1);
+        write_register(REG_CONTROL, 16'h0002);
+        started = u_spi.posted;
+        write_register(REG_BIST_CONFIG, 16'd0);
+        expect_register(REG_CONTROL, 16'h0002, 16'h0002, "CONTROL after BIST_CONFIG was rewritten");
+
+        // Poll for done, giving up after three backgrounds
+        do begin
+            read_register(REG_STATUS, value);
+        end while (!value[2] && in_cycles($realtime - started) < 3 * BIST_BACKGROUND_CYCLES);
+        progress($sformatf("STATUS 0x%04h after about %0.0f cycles", value, in_cycles($realtime - started)));
+        if (!value[2])
+            fail("one-background BIST still running after three backgrounds, so it took the BIST_CONFIG written after its start");
+        else if (!value[3])
+            fail("BIST failed on fault-free macros after BIST_CONFIG was rewritten");
+        expect_register(REG_BIST_CONFIG, 16'h0007, 16'h0000, "BIST_CONFIG written during the run");
+        model.forget_cube(CUBE);
+    endtask
+
     // Short BIST over SPI and the bist_mode pin
     task automatic test_bist();
         bit [15:0] value;
@@ -2758,6 +2784,7 @@ module hornpipe_tb;
         random_traffic(30, 1'b1, 10'd0, 32);
         drain();
         check_credits(1'b1);
+        bist_config_during_run();
     endtask
 
     // Capture mode after a functional reset. With test_mode high every flip-flop runs on clk_core, so the downstream
