@@ -283,10 +283,12 @@ BIST
 ----
 
 With ``bist_mode`` high, BIST runs all seven backgrounds on all ten macros when reset is released. Writing CONTROL
-bit 1 starts it in any mode with the number of backgrounds in BIST_CONFIG. It runs March C- with the backgrounds
-all zeros, 0x5555..., 0x3333..., 0x0F0F..., 0x00FF..., 0x0000FFFF... and 0x00000000FFFFFFFF and their
-complements, and takes about 10,240 cycles a background. While it runs, the vaults must be idle, and the macros'
-contents are lost. Each start clears the fail flags and the done and pass bits. A macro's fail flag is set by the
+bit 1 starts it in any mode with the number of backgrounds that BIST_CONFIG holds at that moment. A later write to
+BIST_CONFIG takes effect at the next start. It runs March C- with the backgrounds all zeros, 0x5555..., 0x3333...,
+0x0F0F..., 0x00FF..., 0x0000FFFF... and 0x00000000FFFFFFFF and their complements, and takes about 10,240 cycles
+a background. While it runs, the vaults must be idle and no response may be due from downstream, because BIST
+also takes the FIFO macros. A response that arrives from downstream during a BIST can be lost or carry BIST data.
+The macros' contents are lost. Each start clears the fail flags and the done and pass bits. A macro's fail flag is set by the
 first read that differs from the expected word and stays set until the next start or chip reset. In BIST mode
 ``us_tx_data[0]`` shows done and ``us_tx_data[1]`` pass, and both frame outputs are low.
 
