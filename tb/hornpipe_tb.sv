@@ -594,6 +594,27 @@ module hornpipe_tb;
         end
     end
 
+    // Responses leaving upstream, by tag
+    realtime response_started[bit [7:0]];
+    int us_header_beat = -1;
+    bit [63:0] us_header = 0;
+    realtime us_frame_time = 0;
+
+    always @(negedge us_tx_clk) begin
+        if (us_tx_frame === 1'b1) begin
+            us_header_beat = 0;
+            us_frame_time = $realtime;
+        end
+        if (us_header_beat >= 0) begin
+            us_header[8*us_header_beat +: 8] = us_tx_data;
+            us_header_beat++;
+            if (us_header_beat == 8) begin
+                if (is_response(us_header[5:3])) response_started[us_header[28:21]] = us_frame_time;
+                us_header_beat = -1;
+            end
+        end
+    end
+
     // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
     // through every byte slot.
     task automatic foreign_writes_through_full_buffer();
@@ -693,6 +714,48 @@ module hornpipe_tb;
         // Free the neighbour
         u_neighbour.hold = 1'b0;
         drain();
+    endtask
+
+    // A 1-word write and a read of another word of the same bank queue behind a 4-word write to the other bank, and
+    // enter the window on successive cycles. The read takes the entry that the long write has just left and is ready
+    // while the short write still waits for the queue's read port, so it must issue first and be answered first.
+    task automatic read_ahead_of_waiting_write(input bit vault, input bit bank);
+        packet_t blocker;
+        packet_t write;
+        packet_t read;
+
+        // Build the batch
+        write = make_request(CMD_WRITE, CUBE, vault, bank, 10'd470, 3'd1);
+        read = make_request(CMD_READ, CUBE, vault, bank, 10'd478, 3'd1);
+        response_started.delete(write.tag);
+        response_started.delete(read.tag);
+
+        // Queue it behind a held foreign read
+        block_forwarding(10'd680);
+        blocker = make_request(CMD_READ, 3'd3, 1'b0, 1'b0, 10'd690, 3'd1);
+        request_forwarded.delete(blocker.tag);
+        issue(blocker);
+        issue(make_request(CMD_WRITE, CUBE, vault, ~bank, 10'd440, 3'd4));
+        issue(write);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(20);
+        if (request_forwarded.exists(blocker.tag))
+            fail($sformatf("the foreign read left before the batch for vault %0d bank %0d was queued", vault, bank));
+
+        // Free the neighbour and compare the response order
+        u_neighbour.hold = 1'b0;
+        drain();
+        if (!response_started.exists(write.tag) || !response_started.exists(read.tag)) begin
+            fail($sformatf("vault %0d bank %0d: responses to the short write and the read not seen", vault, bank));
+            return;
+        end
+        progress($sformatf("vault %0d bank %0d: READ answered %0.1f cycles before the waiting WRITE", vault, bank,
+                           in_cycles(response_started[write.tag] - response_started[read.tag])));
+        if (response_started[read.tag] > response_started[write.tag])
+            fail($sformatf("vault %0d bank %0d: READ tag %0d answered %0.1f cycles after the waiting WRITE tag %0d",
+                           vault, bank, read.tag, in_cycles(response_started[read.tag] - response_started[write.tag]),
+                           write.tag));
     endtask
 
     // Of ten reads of one word, two take the response slots and eight fill the window while credits are zero. A read
@@ -835,6 +898,11 @@ module hornpipe_tb;
         for (int v = 0; v < 2; v++) begin
             for (int layout = LAYOUT_PLAIN; layout <= LAYOUT_READ_BETWEEN; layout++)
                 read_behind_waiting_write(1'(v), 1'(layout), layout);
+        end
+
+        progress("a read passing a 1-word write that waits for the write data queue");
+        for (int v = 0; v < 2; v++) begin
+            for (int b = 0; b < 2; b++) read_ahead_of_waiting_write(1'(v), 1'(b));
         end
 
         progress("a lone read in each window entry behind reads of one word");
