@@ -2609,6 +2609,21 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // Drive a frame beat on every beat, so each one starts a NULL header that the next one cuts short. The last one
+    // runs on over idle zeros and fails its CRC.
+    task automatic flood_frame_beats(input int beats);
+        while (u_host.port.sending) cycles(1);
+        u_host.port.enabled = 1'b0;
+        @(negedge us_rx_clk);
+        force us_rx_frame = 1'b1;
+        force us_rx_data = 8'd0;
+        cycles(beats);
+        @(negedge us_rx_clk);
+        release us_rx_frame;
+        release us_rx_data;
+        u_host.port.enabled = 1'b1;
+    endtask
+
     // Register map over SPI
     task automatic test_registers();
         bit [15:0] value;
@@ -2727,6 +2742,15 @@ module hornpipe_tb;
             cycles(100);
             expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
         end
+
+        // Saturate the counter. The cheapest drop is a packet cut short after one beat, so 65,536 drops take 655 us.
+        progress("US_DROPS saturating");
+        write_register(REG_US_DROPS, 16'd0);
+        flood_frame_beats(65536 + 100);
+        cycles(100);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
+        write_register(REG_US_DROPS, 16'd0);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
         check_credits(1'b1);
     endtask
 
@@ -2931,7 +2955,8 @@ module hornpipe_tb;
         if ($value$plusargs("test=%s", text)) test_name = text;
         if ($value$plusargs("seed=%d", seed)) begin end
         if ($value$plusargs("period_ns=%s", text)) period = text.atoreal();
-        if (test_name == "resets" || test_name == "stale_init" || test_name == "bist") watchdog_ns = 2_000_000.0;
+        if (test_name == "resets" || test_name == "stale_init" || test_name == "bist" || test_name == "registers")
+            watchdog_ns = 2_000_000.0;
         if (test_name == "credits" || test_name == "errors") watchdog_ns = 1_200_000.0;
         void'($urandom(seed));
         if ($test$plusargs("trace")) begin
