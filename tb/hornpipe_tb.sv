@@ -2624,6 +2624,46 @@ module hornpipe_tb;
         u_host.port.enabled = 1'b1;
     endtask
 
+    // Chip ID 5 takes cube 5 as local and passes on 4, 7 and 1, which differ from it in one bit each
+    task automatic cube_id_pins();
+        packet_t local_read;
+        packet_t foreign_reads[$];
+        bit [2:0] others[3] = '{3'd4, 3'd7, 3'd1};
+        progress("cube ID pins at 5");
+        rst_n = 1'b0;
+        #(1.0);
+        cube_id = 3'd5;
+        model.local_cube = 3'd5;
+        bring_up(1'b1);
+        expect_register(REG_STATUS, 16'h0070, 16'h0050, "STATUS with cube ID 5");
+
+        // Read one word of each cube
+        local_read = make_request(CMD_READ, 3'd5, 1'b1, 1'b0, 10'd12, 3'd1);
+        neighbour_first.delete(local_read.tag);
+        issue(local_read);
+        foreach (others[i]) begin
+            packet_t read;
+            read = make_request(CMD_READ, others[i], 1'b1, 1'b0, 10'd12, 3'd1);
+            neighbour_first.delete(read.tag);
+            issue(read);
+            foreign_reads.push_back(read);
+        end
+        drain();
+        if (neighbour_first.exists(local_read.tag)) fail("READ for cube 5 forwarded by chip 5");
+        foreach (foreign_reads[i]) begin
+            if (!neighbour_first.exists(foreign_reads[i].tag))
+                fail($sformatf("READ for cube %0d not forwarded by chip 5", foreign_reads[i].cube));
+        end
+
+        // Return to cube ID 2
+        rst_n = 1'b0;
+        #(1.0);
+        cube_id = CUBE;
+        model.local_cube = CUBE;
+        bring_up(1'b1);
+        expect_register(REG_STATUS, 16'h0070, 16'(CUBE) << 4, "STATUS with cube ID 2");
+    endtask
+
     // Register map over SPI
     task automatic test_registers();
         bit [15:0] value;
@@ -2751,6 +2791,9 @@ module hornpipe_tb;
         expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
         write_register(REG_US_DROPS, 16'd0);
         expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
+        check_credits(1'b1);
+
+        cube_id_pins();
         check_credits(1'b1);
     endtask
 
