@@ -1593,6 +1593,69 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Eight host NULLs misread as foreign READs of no words behind the held neighbour. Each is dropped on its second
+    // beat, but its first beat waits in the chip to be forwarded, so they hold eight words between them. A local
+    // READ then fits the buffer. It may be answered, or dropped and counted, but never both.
+    task automatic misread_nulls_before_read();
+        packet_t read;
+        packet_t retry;
+        bit [15:0] count;
+        int abandoned;
+        int neighbour_drops;
+        bit neighbour_drops_allowed;
+        progress("eight host NULLs misread as foreign READs of no words, then a local READ");
+        write_register(REG_US_DROPS, 16'd0);
+        neighbour_drops_allowed = u_neighbour.port.drops_allowed;
+        u_neighbour.port.drops_allowed = 1'b1;
+        block_forwarding(10'd240);
+        abandoned = u_host.port.nulls_abandoned;
+
+        // Send the NULLs one after another
+        for (int n = 0; n < 8; n++) begin
+            int sent;
+            sent = u_host.port.nulls_sent;
+            u_host.port.misread_next_tx_null = 8'h10;
+            u_host.port.send_null = 1'b1;
+            for (int i = 0; i < 200 && u_host.port.nulls_sent == sent; i++) cycles(1);
+            if (u_host.port.nulls_sent == sent) fail("the host sent no NULL when asked");
+        end
+        cycles(40);
+
+        // Send the READ and read the drop count before the neighbour is freed
+        read = make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'd250, 3'd1);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(100);
+        read_register(REG_US_DROPS, count);
+        if (u_host.port.nulls_abandoned != abandoned)
+            fail("the host cut a NULL short during the misread NULLs, so the case went untested");
+        progress($sformatf("US_DROPS reads %0d after eight misread NULLs and the READ", count));
+        if (count == 9) begin
+            if (!board.outstanding.exists(read.tag)) fail($sformatf("READ tag %0d answered although counted as dropped", read.tag));
+            board.outstanding.delete(read.tag);
+            forbidden_tags.push_back(read.tag);
+        end else if (count != 8) begin
+            fail($sformatf("US_DROPS reads %0d after eight misread NULLs and a good READ, expected 8 or 9", count));
+        end
+
+        // Free the neighbour. Seven lone first beats reach it cut short, and the next packet cuts the eighth.
+        neighbour_drops = u_neighbour.port.drops;
+        u_neighbour.hold = 1'b0;
+        for (int i = 0; i < 3000 && u_neighbour.port.drops - neighbour_drops < 7; i++) cycles(1);
+        progress($sformatf("neighbour dropped %0d packets", u_neighbour.port.drops - neighbour_drops));
+
+        // Repeat the READ as the host does after its time-out, beside a foreign one
+        retry = read;
+        retry.tag = board.allocate_tag();
+        issue(retry);
+        issue(make_request(CMD_READ, 3'd3, 1'b0, 1'b1, 10'd250, 3'd1));
+        drain();
+        cycles(100);
+        u_neighbour.port.drops_allowed = neighbour_drops_allowed;
+        write_register(REG_US_DROPS, 16'd0);
+        check_credits(1'b1);
+    endtask
+
     // The neighbour's NULL misread as a 1-word READ_RESP while the FIFO has two or three words free
     task automatic misread_null_downstream();
         packet_t request;
@@ -1779,6 +1842,7 @@ module hornpipe_tb;
         misread_null_upstream(8'h52);
         misread_null_upstream(8'h9A);
         misread_null_foreign();
+        misread_nulls_before_read();
         misread_null_downstream();
         null_after_long_idle();
 
