@@ -85,9 +85,10 @@ module bist_fault_tb;
         forever #(period / 2.0 * 1.0003) ds_rx_clk = ~ds_rx_clk;
     end
 
-    // Faults on the macros' read data, placed by the probes bound into the macro models
+    // Faults on the macros' read data and stored bits, placed by the probes bound into the macro models
     int stuck_macro = -1;
     int short_macro = -1;
+    int cell_macro = -1;
 
     bind SRAM_1P_behavioral_bm_bist sram_1p_fault u_fault ();
     bind SRAM_2P_behavioral_bm_bist sram_2p_fault u_fault ();
@@ -149,6 +150,14 @@ module bist_fault_tb;
                 stuck_macro = macro;
                 run_bist(1, 1'b0, 10'(1 << macro));
                 stuck_macro = -1;
+            end
+
+            // Stick one stored bit of each bank macro in turn
+            for (int macro = 0; macro < 4; macro++) begin
+                step = $sformatf("macro %0d cell", macro);
+                cell_macro = macro;
+                run_bist(1, 1'b0, 10'(1 << macro));
+                cell_macro = -1;
             end
 
             // Pass again once the faults are gone, with the flags cleared by the start

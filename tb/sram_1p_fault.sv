@@ -15,6 +15,12 @@ module sram_1p_fault;
         short_source = SRAM_1P_behavioral_bm_bist.dr_r[5];
     end
 
+    // Hold one stored bit of word 77 at 1. It is set again between clock edges, so a write never clears it for the
+    // next read.
+    always @(negedge bist_fault_tb.us_rx_clk) begin
+        if (macro >= 0 && bist_fault_tb.cell_macro == macro) SRAM_1P_behavioral_bm_bist.memory[77][21] = 1'b1;
+    end
+
     // Apply the faults that the bench selects
     always @(bist_fault_tb.stuck_macro or bist_fault_tb.short_macro) begin
         if (macro >= 0 && bist_fault_tb.stuck_macro == macro) force SRAM_1P_behavioral_bm_bist.dr_r[13] = 1'b1;
