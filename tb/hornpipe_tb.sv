@@ -2697,7 +2697,10 @@ module hornpipe_tb;
         rst_n = 1'b0;
         #(1.0);
         cube_id = 3'd5;
+
+        // Forget cube 5's words, which the neighbour held until now
         model.local_cube = 3'd5;
+        model.forget_cube(3'd5);
         bring_up(1'b1);
         expect_register(REG_STATUS, 16'h0070, 16'h0050, "STATUS with cube ID 5");
 
@@ -2724,6 +2727,7 @@ module hornpipe_tb;
         #(1.0);
         cube_id = CUBE;
         model.local_cube = CUBE;
+        model.forget_cube(3'd5);
         bring_up(1'b1);
         expect_register(REG_STATUS, 16'h0070, 16'(CUBE) << 4, "STATUS with cube ID 2");
     endtask
