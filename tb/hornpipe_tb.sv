@@ -1638,10 +1638,11 @@ module hornpipe_tb;
             fail($sformatf("US_DROPS reads %0d after eight misread NULLs and a good READ, expected 8 or 9", count));
         end
 
-        // Free the neighbour. Seven lone first beats reach it cut short, and the next packet cuts the eighth.
+        // Free the neighbour. The chip forwards the eight lone first beats as downstream credit comes back, which
+        // for the last ones is the neighbour's keepalive NULL, and the neighbour drops each of them.
         neighbour_drops = u_neighbour.port.drops;
         u_neighbour.hold = 1'b0;
-        for (int i = 0; i < 3000 && u_neighbour.port.drops - neighbour_drops < 7; i++) cycles(1);
+        for (int i = 0; i < 3000 && u_neighbour.port.drops - neighbour_drops < 8; i++) cycles(1);
         progress($sformatf("neighbour dropped %0d packets", u_neighbour.port.drops - neighbour_drops));
 
         // Repeat the READ as the host does after its time-out, beside a foreign one
