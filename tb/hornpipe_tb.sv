@@ -594,6 +594,27 @@ module hornpipe_tb;
         end
     end
 
+    // Responses leaving upstream, by tag
+    realtime response_started[bit [7:0]];
+    int us_header_beat = -1;
+    bit [63:0] us_header = 0;
+    realtime us_frame_time = 0;
+
+    always @(negedge us_tx_clk) begin
+        if (us_tx_frame === 1'b1) begin
+            us_header_beat = 0;
+            us_frame_time = $realtime;
+        end
+        if (us_header_beat >= 0) begin
+            us_header[8*us_header_beat +: 8] = us_tx_data;
+            us_header_beat++;
+            if (us_header_beat == 8) begin
+                if (is_response(us_header[5:3])) response_started[us_header[28:21]] = us_frame_time;
+                us_header_beat = -1;
+            end
+        end
+    end
+
     // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
     // through every byte slot.
     task automatic foreign_writes_through_full_buffer();
@@ -693,6 +714,48 @@ module hornpipe_tb;
         // Free the neighbour
         u_neighbour.hold = 1'b0;
         drain();
+    endtask
+
+    // A 1-word write and a read of another word of the same bank queue behind a 4-word write to the other bank, and
+    // enter the window on successive cycles. The read takes the entry that the long write has just left and is ready
+    // while the short write still waits for the queue's read port, so it must issue first and be answered first.
+    task automatic read_ahead_of_waiting_write(input bit vault, input bit bank);
+        packet_t blocker;
+        packet_t write;
+        packet_t read;
+
+        // Build the batch
+        write = make_request(CMD_WRITE, CUBE, vault, bank, 10'd470, 3'd1);
+        read = make_request(CMD_READ, CUBE, vault, bank, 10'd478, 3'd1);
+        response_started.delete(write.tag);
+        response_started.delete(read.tag);
+
+        // Queue it behind a held foreign read
+        block_forwarding(10'd680);
+        blocker = make_request(CMD_READ, 3'd3, 1'b0, 1'b0, 10'd690, 3'd1);
+        request_forwarded.delete(blocker.tag);
+        issue(blocker);
+        issue(make_request(CMD_WRITE, CUBE, vault, ~bank, 10'd440, 3'd4));
+        issue(write);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(20);
+        if (request_forwarded.exists(blocker.tag))
+            fail($sformatf("the foreign read left before the batch for vault %0d bank %0d was queued", vault, bank));
+
+        // Free the neighbour and compare the response order
+        u_neighbour.hold = 1'b0;
+        drain();
+        if (!response_started.exists(write.tag) || !response_started.exists(read.tag)) begin
+            fail($sformatf("vault %0d bank %0d: responses to the short write and the read not seen", vault, bank));
+            return;
+        end
+        progress($sformatf("vault %0d bank %0d: READ answered %0.1f cycles before the waiting WRITE", vault, bank,
+                           in_cycles(response_started[write.tag] - response_started[read.tag])));
+        if (response_started[read.tag] > response_started[write.tag])
+            fail($sformatf("vault %0d bank %0d: READ tag %0d answered %0.1f cycles after the waiting WRITE tag %0d",
+                           vault, bank, read.tag, in_cycles(response_started[read.tag] - response_started[write.tag]),
+                           write.tag));
     endtask
 
     // Of ten reads of one word, two take the response slots and eight fill the window while credits are zero. A read
@@ -835,6 +898,11 @@ module hornpipe_tb;
         for (int v = 0; v < 2; v++) begin
             for (int layout = LAYOUT_PLAIN; layout <= LAYOUT_READ_BETWEEN; layout++)
                 read_behind_waiting_write(1'(v), 1'(layout), layout);
+        end
+
+        progress("a read passing a 1-word write that waits for the write data queue");
+        for (int v = 0; v < 2; v++) begin
+            for (int b = 0; b < 2; b++) read_ahead_of_waiting_write(1'(v), 1'(b));
         end
 
         progress("a lone read in each window entry behind reads of one word");
@@ -1525,6 +1593,70 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Eight host NULLs misread as foreign READs of no words behind the held neighbour. Each is dropped on its second
+    // beat, but its first beat waits in the chip to be forwarded, so they hold eight words between them. A local
+    // READ then fits the buffer. It may be answered, or dropped and counted, but never both.
+    task automatic misread_nulls_before_read();
+        packet_t read;
+        packet_t retry;
+        bit [15:0] count;
+        int abandoned;
+        int neighbour_drops;
+        bit neighbour_drops_allowed;
+        progress("eight host NULLs misread as foreign READs of no words, then a local READ");
+        write_register(REG_US_DROPS, 16'd0);
+        neighbour_drops_allowed = u_neighbour.port.drops_allowed;
+        u_neighbour.port.drops_allowed = 1'b1;
+        block_forwarding(10'd240);
+        abandoned = u_host.port.nulls_abandoned;
+
+        // Send the NULLs one after another
+        for (int n = 0; n < 8; n++) begin
+            int sent;
+            sent = u_host.port.nulls_sent;
+            u_host.port.misread_next_tx_null = 8'h10;
+            u_host.port.send_null = 1'b1;
+            for (int i = 0; i < 200 && u_host.port.nulls_sent == sent; i++) cycles(1);
+            if (u_host.port.nulls_sent == sent) fail("the host sent no NULL when asked");
+        end
+        cycles(40);
+
+        // Send the READ and read the drop count before the neighbour is freed
+        read = make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'd250, 3'd1);
+        issue(read);
+        wait_sent(read.tag);
+        cycles(100);
+        read_register(REG_US_DROPS, count);
+        if (u_host.port.nulls_abandoned != abandoned)
+            fail("the host cut a NULL short during the misread NULLs, so the case went untested");
+        progress($sformatf("US_DROPS reads %0d after eight misread NULLs and the READ", count));
+        if (count == 9) begin
+            if (!board.outstanding.exists(read.tag)) fail($sformatf("READ tag %0d answered although counted as dropped", read.tag));
+            board.outstanding.delete(read.tag);
+            forbidden_tags.push_back(read.tag);
+        end else if (count != 8) begin
+            fail($sformatf("US_DROPS reads %0d after eight misread NULLs and a good READ, expected 8 or 9", count));
+        end
+
+        // Free the neighbour. The chip forwards the eight lone first beats as downstream credit comes back, which
+        // for the last ones is the neighbour's keepalive NULL, and the neighbour drops each of them.
+        neighbour_drops = u_neighbour.port.drops;
+        u_neighbour.hold = 1'b0;
+        for (int i = 0; i < 3000 && u_neighbour.port.drops - neighbour_drops < 8; i++) cycles(1);
+        progress($sformatf("neighbour dropped %0d packets", u_neighbour.port.drops - neighbour_drops));
+
+        // Repeat the READ as the host does after its time-out, beside a foreign one
+        retry = read;
+        retry.tag = board.allocate_tag();
+        issue(retry);
+        issue(make_request(CMD_READ, 3'd3, 1'b0, 1'b1, 10'd250, 3'd1));
+        drain();
+        cycles(100);
+        u_neighbour.port.drops_allowed = neighbour_drops_allowed;
+        write_register(REG_US_DROPS, 16'd0);
+        check_credits(1'b1);
+    endtask
+
     // The neighbour's NULL misread as a 1-word READ_RESP while the FIFO has two or three words free
     task automatic misread_null_downstream();
         packet_t request;
@@ -1799,6 +1931,7 @@ module hornpipe_tb;
         misread_null_upstream(8'h52);
         misread_null_upstream(8'h9A);
         misread_null_foreign();
+        misread_nulls_before_read();
         misread_null_downstream();
         null_after_long_idle();
         null_cut_in_tail(9);
@@ -2663,6 +2796,65 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // Drive a frame beat on every beat, so each one starts a NULL header that the next one cuts short. The last one
+    // runs on over idle zeros and fails its CRC.
+    task automatic flood_frame_beats(input int beats);
+        while (u_host.port.sending) cycles(1);
+        u_host.port.enabled = 1'b0;
+        @(negedge us_rx_clk);
+        force us_rx_frame = 1'b1;
+        force us_rx_data = 8'd0;
+        cycles(beats);
+        @(negedge us_rx_clk);
+        release us_rx_frame;
+        release us_rx_data;
+        u_host.port.enabled = 1'b1;
+    endtask
+
+    // Chip ID 5 takes cube 5 as local and passes on 4, 7 and 1, which differ from it in one bit each
+    task automatic cube_id_pins();
+        packet_t local_read;
+        packet_t foreign_reads[$];
+        bit [2:0] others[3] = '{3'd4, 3'd7, 3'd1};
+        progress("cube ID pins at 5");
+        rst_n = 1'b0;
+        #(1.0);
+        cube_id = 3'd5;
+
+        // Forget cube 5's words, which the neighbour held until now
+        model.local_cube = 3'd5;
+        model.forget_cube(3'd5);
+        bring_up(1'b1);
+        expect_register(REG_STATUS, 16'h0070, 16'h0050, "STATUS with cube ID 5");
+
+        // Read one word of each cube
+        local_read = make_request(CMD_READ, 3'd5, 1'b1, 1'b0, 10'd12, 3'd1);
+        neighbour_first.delete(local_read.tag);
+        issue(local_read);
+        foreach (others[i]) begin
+            packet_t read;
+            read = make_request(CMD_READ, others[i], 1'b1, 1'b0, 10'd12, 3'd1);
+            neighbour_first.delete(read.tag);
+            issue(read);
+            foreign_reads.push_back(read);
+        end
+        drain();
+        if (neighbour_first.exists(local_read.tag)) fail("READ for cube 5 forwarded by chip 5");
+        foreach (foreign_reads[i]) begin
+            if (!neighbour_first.exists(foreign_reads[i].tag))
+                fail($sformatf("READ for cube %0d not forwarded by chip 5", foreign_reads[i].cube));
+        end
+
+        // Return to cube ID 2
+        rst_n = 1'b0;
+        #(1.0);
+        cube_id = CUBE;
+        model.local_cube = CUBE;
+        model.forget_cube(3'd5);
+        bring_up(1'b1);
+        expect_register(REG_STATUS, 16'h0070, 16'(CUBE) << 4, "STATUS with cube ID 2");
+    endtask
+
     // Register map over SPI
     task automatic test_registers();
         bit [15:0] value;
@@ -2781,6 +2973,18 @@ module hornpipe_tb;
             cycles(100);
             expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
         end
+
+        // Saturate the counter. The cheapest drop is a packet cut short after one beat, so 65,536 drops take 655 us.
+        progress("US_DROPS saturating");
+        write_register(REG_US_DROPS, 16'd0);
+        flood_frame_beats(65536 + 100);
+        cycles(100);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
+        write_register(REG_US_DROPS, 16'd0);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
+        check_credits(1'b1);
+
+        cube_id_pins();
         check_credits(1'b1);
     endtask
 
@@ -3012,7 +3216,8 @@ module hornpipe_tb;
         if ($value$plusargs("test=%s", text)) test_name = text;
         if ($value$plusargs("seed=%d", seed)) begin end
         if ($value$plusargs("period_ns=%s", text)) period = text.atoreal();
-        if (test_name == "resets" || test_name == "stale_init" || test_name == "bist") watchdog_ns = 2_000_000.0;
+        if (test_name == "resets" || test_name == "stale_init" || test_name == "bist" || test_name == "registers")
+            watchdog_ns = 2_000_000.0;
         if (test_name == "credits" || test_name == "errors") watchdog_ns = 1_200_000.0;
         void'($urandom(seed));
         if ($test$plusargs("trace")) begin
