@@ -146,7 +146,10 @@ NULL. NULL and INIT are never written to a buffer.
 A bit error can turn a NULL or INIT header into a foreign request. Its words were never charged, yet they wait in the
 upstream receiver's buffer until they are forwarded, so a packet sent on the last credits can find the buffer full
 meanwhile. That packet is dropped and counted, its words come back by the comparison above, and the corrupted request
-fails its CRC at the next hop. The host must repeat a request that gets no response within its time-out.
+fails its CRC at the next hop. The upstream receiver's buffer also holds at most eight packets. A charged packet
+takes at least two words, so only such misread headers can fill the eight places while words are free, and a packet
+that then finds no place is dropped and counted in the same way. The host must repeat a request that gets no
+response within its time-out.
 
 A transmitter that has nothing to send, or whose next packet waits for credits, sends a NULL:
 

@@ -20,8 +20,9 @@ the pads and the core.
 Unit                   Instance (module)     Clock             Contents
 ====================== ===================== ================= ======================================================
 Upstream receiver      u_us_rx               clk_core          Input registers, deframing, CRC check, route on the
-                                                               first beat, 16-word input buffer in flip-flops,
-                                                               ERROR_RESP while the downstream link is down
+                                                               first beat, 16-word input buffer and eight-packet
+                                                               request queue in flip-flops, ERROR_RESP while the
+                                                               downstream link is down
 Pass-through path      u_pass_through        clk_core          Cut-through of foreign requests to ``ds_tx``, held to
                                                                downstream credits
 Downstream transmitter u_ds_tx               clk_core          Serializer, tail rewrite, NULL and INIT, forwarded
