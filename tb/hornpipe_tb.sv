@@ -2538,7 +2538,60 @@ module hornpipe_tb;
             end
             drain();
         end
+        links_window_only();
         check_credits(1'b1);
+    endtask
+
+    int window_abandoned_ds = 0;
+    int window_abandoned_us = 0;
+
+    // Both links' data valid only in its window, with forwarded clocks at the shortest high phase each receiver
+    // accepts that still ends before the window opens (30% on ds_rx_clk, 45% on us_rx_clk), so that a receiver
+    // sampling on the falling edge takes in the complement that the bench drives before the window
+    task automatic links_window_only();
+        int failures;
+        failures = errors;
+        write_register(REG_DS_DROPS, 16'd0);
+        write_register(REG_US_DROPS, 16'd0);
+        window_abandoned_ds = u_neighbour.port.nulls_abandoned;
+        window_abandoned_us = u_host.port.nulls_abandoned;
+        u_neighbour.half_period = period / 2.0;
+        u_neighbour.high_time = 0.3 * period;
+        u_host.high_time = 0.45 * period;
+        u_neighbour.keep_to_window(1'b1);
+        u_host.keep_to_window(1'b1);
+        progress($sformatf("link data valid from %0.1f ns on ds_rx_* and %0.1f ns on us_rx_*, clocks high for %0.1f and %0.1f ns",
+                           u_neighbour.window_open, u_host.window_open, u_neighbour.high_time, u_host.high_time));
+
+        // Idle beats first, since a receiver on the wrong edge stops every packet and the traffic would wait
+        cycles(200);
+        window_drops("idle beats");
+        if (errors == failures) begin
+            for (int n = 0; n < 24; n++) begin
+                bit [2:0] foreign;
+                foreign = 3'(3 + n % 3);
+                if (n % 6 == 0) issue_paced(make_request(CMD_WRITE, foreign, 1'(n), 1'b1, 10'(n), 3'd4), 4);
+                issue_paced(make_request(CMD_READ, foreign, 1'(n), 1'b1, 10'(n), 3'(1 + n % 4)), 4);
+                if (n % 4 == 0) issue_paced(make_request(CMD_WRITE, CUBE, 1'(n), 1'(n >> 1), 10'(100 + n), 3'd2), 4);
+                if (n % 4 == 2) issue_paced(make_request(CMD_READ, CUBE, 1'(n), 1'(n >> 1), 10'(98 + n), 3'd2), 4);
+            end
+            drain();
+            window_drops("traffic");
+        end
+        u_neighbour.keep_to_window(1'b0);
+        u_host.keep_to_window(1'b0);
+        u_neighbour.high_time = 0.0;
+        u_host.high_time = 0.0;
+    endtask
+
+    // Read and clear both drop counters. Only NULLs cut short by a packet may count.
+    task automatic window_drops(input string what);
+        expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - window_abandoned_ds,
+                     $sformatf("ds_rx_* held to its window, %s", what));
+        expect_drops(REG_US_DROPS, 0, u_host.port.nulls_abandoned - window_abandoned_us,
+                     $sformatf("us_rx_* held to its window, %s", what));
+        window_abandoned_ds = u_neighbour.port.nulls_abandoned;
+        window_abandoned_us = u_host.port.nulls_abandoned;
     endtask
 
     // Register map over SPI

@@ -12,6 +12,7 @@ module link_neighbour (
     import link_pkg::*;
 
     realtime half_period = 5.0;
+    realtime high_time = 0.0;
     realtime start_offset = 0.0;
     bit clock_running = 1'b1;
     bit hold = 1'b0;
@@ -32,14 +33,16 @@ module link_neighbour (
     int returned_offsets[$];
     bit [7:0] lost_tags[$];
 
-    // Drive clk_ds_rx
+    // Drive clk_ds_rx, with a high phase of high_time when it is set
     initial begin
         ds_rx_clk = 1'b0;
         #(1.0);
         #(start_offset);
         forever begin
             if (clock_running) begin
-                #(half_period);
+                if (high_time <= 0.0) #(half_period);
+                else if (ds_rx_clk) #(high_time);
+                else #(2.0 * half_period - high_time);
                 ds_rx_clk = ~ds_rx_clk;
             end else begin
                 #(half_period);
@@ -48,17 +51,51 @@ module link_neighbour (
         end
     end
 
+    logic port_frame;
+    logic [7:0] port_data;
+
     link_port #(
         .HOST (1'b0),
         .NAME ("neighbour")
     ) port (
         .launch_clk (ds_rx_clk),
-        .tx_frame   (ds_rx_frame),
-        .tx_data    (ds_rx_data),
+        .tx_frame   (port_frame),
+        .tx_data    (port_data),
         .sample_clk (ds_tx_clk),
         .rx_frame   (ds_tx_frame),
         .rx_data    (ds_tx_data)
     );
+
+    // Data window at the chip's ds_rx pins, counted from the rising edge of ds_rx_clk
+    bit window_only = 1'b0;
+    realtime window_open = 4.0;
+
+    // The complement starts 1 ns after the edge, so that it never races the capture at that edge in a zero-delay
+    // netlist
+    realtime settle_start = 1.0;
+    logic window_frame;
+    logic [7:0] window_data;
+
+    assign ds_rx_frame = window_only ? window_frame : port_frame;
+    assign ds_rx_data = window_only ? window_data : port_data;
+
+    // Drive the complement of every beat between its launch and the window, where the pins may carry anything.
+    // A receiver that samples on the wrong edge of a short high phase then takes in the complement.
+    always @(posedge ds_rx_clk) begin
+        #(settle_start);
+        window_frame = ~port_frame;
+        window_data = ~port_data;
+        #(window_open - settle_start);
+        window_frame = port_frame;
+        window_data = port_data;
+    end
+
+    // Switch while the window is open, when both drives agree
+    task automatic keep_to_window(input bit on);
+        @(posedge ds_rx_clk);
+        #(window_open + 0.5);
+        window_only = on;
+    endtask
 
     // Contents of a word never written
     function automatic bit [63:0] fill_word(bit [14:0] key);
