@@ -57,18 +57,22 @@ module link_host (
 
     // Drive the complement of every beat between its launch and the window, where the pins may carry anything
     always @(posedge us_rx_clk) begin
-        #(settle_start);
-        window_frame = ~port_frame;
-        window_data = ~port_data;
-        #(window_open - settle_start);
-        window_frame = port_frame;
-        window_data = port_data;
+        if (window_only) begin
+            #(settle_start);
+            window_frame = ~port_frame;
+            window_data = ~port_data;
+            #(window_open - settle_start);
+            window_frame = port_frame;
+            window_data = port_data;
+        end
     end
 
-    // Switch while the window is open, when both drives agree
+    // Switch inside the window, where the beat on the pins is already valid
     task automatic keep_to_window(input bit on);
         @(posedge us_rx_clk);
         #(window_open + 0.5);
+        window_frame = port_frame;
+        window_data = port_data;
         window_only = on;
     endtask
 

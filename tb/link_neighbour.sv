@@ -82,18 +82,22 @@ module link_neighbour (
     // Drive the complement of every beat between its launch and the window, where the pins may carry anything.
     // A receiver that samples on the wrong edge of a short high phase then takes in the complement.
     always @(posedge ds_rx_clk) begin
-        #(settle_start);
-        window_frame = ~port_frame;
-        window_data = ~port_data;
-        #(window_open - settle_start);
-        window_frame = port_frame;
-        window_data = port_data;
+        if (window_only) begin
+            #(settle_start);
+            window_frame = ~port_frame;
+            window_data = ~port_data;
+            #(window_open - settle_start);
+            window_frame = port_frame;
+            window_data = port_data;
+        end
     end
 
-    // Switch while the window is open, when both drives agree
+    // Switch inside the window, where the beat on the pins is already valid
     task automatic keep_to_window(input bit on);
         @(posedge ds_rx_clk);
         #(window_open + 0.5);
+        window_frame = port_frame;
+        window_data = port_data;
         window_only = on;
     endtask
 
