@@ -2811,6 +2811,60 @@ module hornpipe_tb;
         u_host.port.enabled = 1'b1;
     endtask
 
+    // Flood the downstream receiver the same way on clk_ds_rx, with the neighbour quiet. Its idle check is held off
+    // for a NULL's length after the flood, because it may wake in the middle of one of the chip's keepalives.
+    task automatic flood_downstream_frame_beats(input int beats);
+        @(posedge ds_rx_clk);
+        while (u_neighbour.port.sending) @(posedge ds_rx_clk);
+        u_neighbour.port.enabled = 1'b0;
+        u_neighbour.port.check_idle = 1'b0;
+        @(negedge ds_rx_clk);
+        force ds_rx_frame = 1'b1;
+        force ds_rx_data = 8'd0;
+        repeat (beats) @(posedge ds_rx_clk);
+        @(negedge ds_rx_clk);
+        release ds_rx_frame;
+        release ds_rx_data;
+        u_neighbour.port.enabled = 1'b1;
+        repeat (INIT_BEATS + 4) @(posedge ds_rx_clk);
+        u_neighbour.port.check_idle = 1'b1;
+    endtask
+
+    // Saturate both drop counters in one flood. The cheapest drop is a packet cut short after one beat, so 65,536
+    // drops take 655 us.
+    task automatic drop_counters_saturating();
+        progress("US_DROPS and DS_DROPS saturating");
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        fork
+            flood_frame_beats(65536 + 100);
+            flood_downstream_frame_beats(65536 + 100);
+        join
+        cycles(100);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
+        expect_register(REG_DS_DROPS, 16'hFFFF, 16'hFFFF, "DS_DROPS after 65,636 drops");
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
+        expect_register(REG_DS_DROPS, 16'hFFFF, 16'h0000, "DS_DROPS cleared after saturating");
+
+        // Both links stay up and carry traffic
+        expect_register(REG_STATUS, 16'h0003, 16'h0003, "STATUS after the floods");
+        check_credits(1'b1);
+        begin
+            int abandoned_up;
+            int abandoned_down;
+            abandoned_up = u_host.port.nulls_abandoned;
+            abandoned_down = u_neighbour.port.nulls_abandoned;
+            random_traffic(20, 1'b1, 10'd0, 32);
+            drain();
+            check_credits(1'b1);
+            expect_drops(REG_US_DROPS, 0, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after the flood's traffic");
+            expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - abandoned_down,
+                         "DS_DROPS after the flood's traffic");
+        end
+    endtask
+
     // Chip ID 5 takes cube 5 as local and passes on 4, 7 and 1, which differ from it in one bit each
     task automatic cube_id_pins();
         packet_t local_read;
@@ -2974,15 +3028,7 @@ module hornpipe_tb;
             expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
         end
 
-        // Saturate the counter. The cheapest drop is a packet cut short after one beat, so 65,536 drops take 655 us.
-        progress("US_DROPS saturating");
-        write_register(REG_US_DROPS, 16'd0);
-        flood_frame_beats(65536 + 100);
-        cycles(100);
-        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
-        write_register(REG_US_DROPS, 16'd0);
-        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
-        check_credits(1'b1);
+        drop_counters_saturating();
 
         cube_id_pins();
         check_credits(1'b1);
