@@ -1135,6 +1135,41 @@ module hornpipe_tb;
         end
     endtask
 
+    // Requests with a good CRC and a length outside the command's range, each sent alone with the host's NULL held,
+    // so that its words are missing from the host's credits until the host's next tail
+    task automatic requests_out_of_range();
+        bit [2:0] commands[6] = '{CMD_READ, CMD_READ, CMD_READ, CMD_READ, CMD_WRITE, CMD_WRITE};
+        bit [2:0] cubes[6] = '{CUBE, CUBE, 3'd3, 3'd4, CUBE, 3'd5};
+        int lengths[6] = '{5, 7, 5, 7, 6, 5};
+        progress("requests with a good CRC and a length outside the command's range");
+        write_register(REG_US_DROPS, 16'd0);
+        for (int kind = 0; kind < 6; kind++) begin
+            packet_t request;
+            string what;
+            int seen;
+            int dropped;
+            int abandoned;
+            what = $sformatf("%s with length %0d", command_name(commands[kind]), lengths[kind]);
+            if (cubes[kind] == CUBE) what = {"local ", what};
+            else what = {"foreign ", what};
+            request = make_request(commands[kind], cubes[kind], 1'(kind), 1'(kind >> 1), 10'(700 + 8 * kind),
+                                   3'(lengths[kind]));
+
+            // Send it alone and wait for its tail
+            hold_host_tails(seen, dropped);
+            abandoned = u_host.port.nulls_abandoned;
+            send_bad(request);
+            wait_sent(request.tag);
+
+            // Check the credits, then the one drop
+            expect_failed_words(packet_words(request), what);
+            cycles(40);
+            progress($sformatf("%s: %0d good packets and %0d drops at the neighbour", what,
+                               u_neighbour.requests_seen - seen, u_neighbour.port.drops - dropped));
+            expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, what);
+        end
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -1172,6 +1207,7 @@ module hornpipe_tb;
             expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, $sformatf("upstream error %0d", kind));
             abandoned = u_host.port.nulls_abandoned;
         end
+        requests_out_of_range();
 
         progress("frame errors on the upstream receiver");
         begin
