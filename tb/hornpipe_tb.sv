@@ -1135,6 +1135,41 @@ module hornpipe_tb;
         end
     endtask
 
+    // Requests with a good CRC and a length outside the command's range, each sent alone with the host's NULL held,
+    // so that its words are missing from the host's credits until the host's next tail
+    task automatic requests_out_of_range();
+        bit [2:0] commands[6] = '{CMD_READ, CMD_READ, CMD_READ, CMD_READ, CMD_WRITE, CMD_WRITE};
+        bit [2:0] cubes[6] = '{CUBE, CUBE, 3'd3, 3'd4, CUBE, 3'd5};
+        int lengths[6] = '{5, 7, 5, 7, 6, 5};
+        progress("requests with a good CRC and a length outside the command's range");
+        write_register(REG_US_DROPS, 16'd0);
+        for (int kind = 0; kind < 6; kind++) begin
+            packet_t request;
+            string what;
+            int seen;
+            int dropped;
+            int abandoned;
+            what = $sformatf("%s with length %0d", command_name(commands[kind]), lengths[kind]);
+            if (cubes[kind] == CUBE) what = {"local ", what};
+            else what = {"foreign ", what};
+            request = make_request(commands[kind], cubes[kind], 1'(kind), 1'(kind >> 1), 10'(700 + 8 * kind),
+                                   3'(lengths[kind]));
+
+            // Send it alone and wait for its tail
+            hold_host_tails(seen, dropped);
+            abandoned = u_host.port.nulls_abandoned;
+            send_bad(request);
+            wait_sent(request.tag);
+
+            // Check the credits, then the one drop
+            expect_failed_words(packet_words(request), what);
+            cycles(40);
+            progress($sformatf("%s: %0d good packets and %0d drops at the neighbour", what,
+                               u_neighbour.requests_seen - seen, u_neighbour.port.drops - dropped));
+            expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, what);
+        end
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -1172,6 +1207,7 @@ module hornpipe_tb;
             expect_drops(REG_US_DROPS, 1, u_host.port.nulls_abandoned - abandoned, $sformatf("upstream error %0d", kind));
             abandoned = u_host.port.nulls_abandoned;
         end
+        requests_out_of_range();
 
         progress("frame errors on the upstream receiver");
         begin
@@ -2812,6 +2848,60 @@ module hornpipe_tb;
         u_host.port.enabled = 1'b1;
     endtask
 
+    // Flood the downstream receiver the same way on clk_ds_rx, with the neighbour quiet. Its idle check is held off
+    // for a NULL's length after the flood, because it may wake in the middle of one of the chip's keepalives.
+    task automatic flood_downstream_frame_beats(input int beats);
+        @(posedge ds_rx_clk);
+        while (u_neighbour.port.sending) @(posedge ds_rx_clk);
+        u_neighbour.port.enabled = 1'b0;
+        u_neighbour.port.check_idle = 1'b0;
+        @(negedge ds_rx_clk);
+        force ds_rx_frame = 1'b1;
+        force ds_rx_data = 8'd0;
+        repeat (beats) @(posedge ds_rx_clk);
+        @(negedge ds_rx_clk);
+        release ds_rx_frame;
+        release ds_rx_data;
+        u_neighbour.port.enabled = 1'b1;
+        repeat (INIT_BEATS + 4) @(posedge ds_rx_clk);
+        u_neighbour.port.check_idle = 1'b1;
+    endtask
+
+    // Saturate both drop counters in one flood. The cheapest drop is a packet cut short after one beat, so 65,536
+    // drops take 655 us.
+    task automatic drop_counters_saturating();
+        progress("US_DROPS and DS_DROPS saturating");
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        fork
+            flood_frame_beats(65536 + 100);
+            flood_downstream_frame_beats(65536 + 100);
+        join
+        cycles(100);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
+        expect_register(REG_DS_DROPS, 16'hFFFF, 16'hFFFF, "DS_DROPS after 65,636 drops");
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
+        expect_register(REG_DS_DROPS, 16'hFFFF, 16'h0000, "DS_DROPS cleared after saturating");
+
+        // Both links stay up and carry traffic
+        expect_register(REG_STATUS, 16'h0003, 16'h0003, "STATUS after the floods");
+        check_credits(1'b1);
+        begin
+            int abandoned_up;
+            int abandoned_down;
+            abandoned_up = u_host.port.nulls_abandoned;
+            abandoned_down = u_neighbour.port.nulls_abandoned;
+            random_traffic(20, 1'b1, 10'd0, 32);
+            drain();
+            check_credits(1'b1);
+            expect_drops(REG_US_DROPS, 0, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after the flood's traffic");
+            expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - abandoned_down,
+                         "DS_DROPS after the flood's traffic");
+        end
+    endtask
+
     // Chip ID 5 takes cube 5 as local and passes on 4, 7 and 1, which differ from it in one bit each
     task automatic cube_id_pins();
         packet_t local_read;
@@ -3027,15 +3117,7 @@ module hornpipe_tb;
             expect_drops(REG_US_DROPS, earlier + 1, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after that read");
         end
 
-        // Saturate the counter. The cheapest drop is a packet cut short after one beat, so 65,536 drops take 655 us.
-        progress("US_DROPS saturating");
-        write_register(REG_US_DROPS, 16'd0);
-        flood_frame_beats(65536 + 100);
-        cycles(100);
-        expect_register(REG_US_DROPS, 16'hFFFF, 16'hFFFF, "US_DROPS after 65,636 drops");
-        write_register(REG_US_DROPS, 16'd0);
-        expect_register(REG_US_DROPS, 16'hFFFF, 16'h0000, "US_DROPS cleared after saturating");
-        check_credits(1'b1);
+        drop_counters_saturating();
 
         cube_id_pins();
         check_credits(1'b1);
