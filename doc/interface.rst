@@ -123,7 +123,9 @@ counts and a fresh CRC.
 A foreign packet can be forwarded before its own CRC has been checked. Once one of its incoming CRC bytes has
 mismatched, that byte and every later CRC byte is sent inverted, so the packet still fails at the next hop. An
 ERROR_RESP is released only after the foreign request's CRC has passed; a foreign request that fails its CRC while
-the downstream link is down gets no response.
+the downstream link is down gets no response. A foreign request whose length is outside its command's range is
+dropped and counted, and the part of it already forwarded fails its check at the next hop, which drops and counts it
+as well.
 
 Credits
 -------

@@ -2838,6 +2838,7 @@ module hornpipe_tb;
     task automatic flood_frame_beats(input int beats);
         while (u_host.port.sending) cycles(1);
         u_host.port.enabled = 1'b0;
+        u_host.port.check_idle = 1'b0;
         @(negedge us_rx_clk);
         force us_rx_frame = 1'b1;
         force us_rx_data = 8'd0;
@@ -2846,6 +2847,10 @@ module hornpipe_tb;
         release us_rx_frame;
         release us_rx_data;
         u_host.port.enabled = 1'b1;
+
+        // Hold off the host's idle check for a NULL's length, since it may wake in the middle of a keepalive
+        cycles(INIT_BEATS + 4);
+        u_host.port.check_idle = 1'b1;
     endtask
 
     // Flood the downstream receiver the same way on clk_ds_rx, with the neighbour quiet. Its idle check is held off
