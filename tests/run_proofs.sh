@@ -12,6 +12,7 @@ rm -rf "$out"
 mkdir -p "$out"
 cp rtl/link_tx.sv rtl/crc32_byte.sv tests/formal/sent_count_equiv.sv tests/formal/sent_count_equiv.sby "$out/"
 cp rtl/vault_window.sv tests/formal/clock_gate_free.sv tests/formal/issue_slot_equiv.sv tests/formal/issue_slot_equiv.sby "$out/"
+cp tests/formal/size_known_equiv.sv tests/formal/size_known_equiv.sby "$out/"
 
 # Write the sent-count mutant of link_tx: the sent count loads at every tail end, even while the link is down or
 # an INIT answer starts. The script stops when the RTL no longer holds the block that it rewrites.
@@ -42,6 +43,35 @@ source = source.replace(block, mutant).replace("module link_tx (", "module link_
 open(out + "/link_tx_mutant.sv", "w").write(source)
 PYTHON
 
+# Write the size-flag mutant of link_tx. Each change must match its text exactly once in the RTL.
+echo "proofs: writing the size-flag mutant of link_tx"
+python3 - "$out" <<'PYTHON' || { echo "proofs FAILED: mutant not written"; exit 1; }
+import sys
+out = sys.argv[1]
+
+def write_mutant(design, mutant, changes):
+    source = open(f"{out}/{design}.sv").read()
+    for old, new in changes + [(f"module {design} (", f"module {mutant} (")]:
+        if source.count(old) != 1:
+            sys.exit(f"{design}.sv does not hold this text once:\n{old}")
+        source = source.replace(old, new)
+    open(f"{out}/{mutant}.sv", "w").write(source)
+
+# Hold the size flag of link_tx at 1 from reset on
+write_mutant("link_tx", "link_tx_size_known", [
+    ("""            index_q <= 6'd0;
+            size_known_q <= 1'b0;
+""", """            index_q <= 6'd0;
+            size_known_q <= 1'b1;
+"""),
+    ("""                index_q <= 6'd1;
+                size_known_q <= 1'b0;
+""", """                index_q <= 6'd1;
+                size_known_q <= 1'b1;
+"""),
+])
+PYTHON
+
 # Check that the issue-slot proof still states the window's expression, at the chip's window depth
 if [ "$(grep -c 'assign issue_slot\[1\] = slot_next ^ (bank_issue\[0\] & first_in\[0\]);' rtl/vault_window.sv)" != 1 ] ||
     ! grep -q 'parameter int WINDOW_DEPTH = 8' rtl/hornpipe.sv; then
@@ -51,7 +81,7 @@ fi
 
 # Prove each mutant equal to the design at its outputs
 failed=0
-for proof in sent_count_equiv issue_slot_equiv; do
+for proof in sent_count_equiv issue_slot_equiv size_known_equiv; do
     echo "proofs: $proof (sby, k-induction on z3)"
     (cd "$out" && timeout "$limit" sby -f $proof.sby > $proof.log 2>&1)
     code=$?
