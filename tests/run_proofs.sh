@@ -12,7 +12,7 @@ rm -rf "$out"
 mkdir -p "$out"
 cp rtl/link_tx.sv rtl/crc32_byte.sv tests/formal/sent_count_equiv.sv tests/formal/sent_count_equiv.sby "$out/"
 cp rtl/vault_window.sv tests/formal/clock_gate_free.sv tests/formal/issue_slot_equiv.sv tests/formal/issue_slot_equiv.sby "$out/"
-cp tests/formal/size_known_equiv.sv tests/formal/size_known_equiv.sby "$out/"
+cp tests/formal/size_known_equiv.sv tests/formal/size_known_equiv.sby tests/formal/size_start_equiv.sv tests/formal/size_start_equiv.sby "$out/"
 
 # Write the sent-count mutant of link_tx: the sent count loads at every tail end, even while the link is down or
 # an INIT answer starts. The script stops when the RTL no longer holds the block that it rewrites.
@@ -43,8 +43,8 @@ source = source.replace(block, mutant).replace("module link_tx (", "module link_
 open(out + "/link_tx_mutant.sv", "w").write(source)
 PYTHON
 
-# Write the size-flag mutant of link_tx. Each change must match its text exactly once in the RTL.
-echo "proofs: writing the size-flag mutant of link_tx"
+# Write the size-flag mutants of link_tx. Each change must match its text exactly once in the RTL.
+echo "proofs: writing the size-flag mutants of link_tx"
 python3 - "$out" <<'PYTHON' || { echo "proofs FAILED: mutant not written"; exit 1; }
 import sys
 out = sys.argv[1]
@@ -70,6 +70,23 @@ write_mutant("link_tx", "link_tx_size_known", [
                 size_known_q <= 1'b1;
 """),
 ])
+
+# Invert own_start in the logic of the size flag alone, which then sets in idle cycles and holds when an own
+# packet starts
+write_mutant("link_tx", "link_tx_size_start", [
+    ("""                index_q <= 6'd1;
+                size_known_q <= 1'b1;
+                tail_word_q <= 3'd1;
+""", """                index_q <= 6'd1;
+                tail_word_q <= 3'd1;
+"""),
+    ("""                // A stream gap inside a packet means its source was cut short
+                mode_q <= MODE_IDLE;
+""", """                // A stream gap inside a packet means its source was cut short
+                mode_q <= MODE_IDLE;
+                size_known_q <= 1'b1;
+"""),
+])
 PYTHON
 
 # Check that the issue-slot proof still states the window's expression, at the chip's window depth
@@ -81,7 +98,7 @@ fi
 
 # Prove each mutant equal to the design at its outputs
 failed=0
-for proof in sent_count_equiv issue_slot_equiv size_known_equiv; do
+for proof in sent_count_equiv issue_slot_equiv size_known_equiv size_start_equiv; do
     echo "proofs: $proof (sby, k-induction on z3)"
     (cd "$out" && timeout "$limit" sby -f $proof.sby > $proof.log 2>&1)
     code=$?
