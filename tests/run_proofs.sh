@@ -13,6 +13,7 @@ mkdir -p "$out"
 cp rtl/link_tx.sv rtl/crc32_byte.sv tests/formal/sent_count_equiv.sv tests/formal/sent_count_equiv.sby "$out/"
 cp rtl/vault_window.sv tests/formal/clock_gate_free.sv tests/formal/issue_slot_equiv.sv tests/formal/issue_slot_equiv.sby "$out/"
 cp tests/formal/size_known_equiv.sv tests/formal/size_known_equiv.sby tests/formal/size_start_equiv.sv tests/formal/size_start_equiv.sby "$out/"
+cp rtl/link_rx.sv tests/formal/discard_reset_equiv.sv tests/formal/discard_reset_equiv.sby "$out/"
 
 # Write the sent-count mutant of link_tx: the sent count loads at every tail end, even while the link is down or
 # an INIT answer starts. The script stops when the RTL no longer holds the block that it rewrites.
@@ -43,8 +44,9 @@ source = source.replace(block, mutant).replace("module link_tx (", "module link_
 open(out + "/link_tx_mutant.sv", "w").write(source)
 PYTHON
 
-# Write the size-flag mutants of link_tx. Each change must match its text exactly once in the RTL.
-echo "proofs: writing the size-flag mutants of link_tx"
+# Write the size-flag mutants of link_tx and the discard-flag mutant of link_rx. Each change must match its text
+# exactly once in the RTL.
+echo "proofs: writing the size-flag mutants of link_tx and the discard-flag mutant of link_rx"
 python3 - "$out" <<'PYTHON' || { echo "proofs FAILED: mutant not written"; exit 1; }
 import sys
 out = sys.argv[1]
@@ -87,6 +89,34 @@ write_mutant("link_tx", "link_tx_size_start", [
                 size_known_q <= 1'b1;
 """),
 ])
+
+# Drop the reset of the discard flag in link_rx, which leaves a plain register
+write_mutant("link_rx", "link_rx_discard_reset", [
+    ("""            active_q <= 1'b0;
+            discard_q <= 1'b0;
+""", """            active_q <= 1'b0;
+"""),
+    ("""                active_q <= 1'b1;
+                discard_q <= 1'b0;
+""", """                active_q <= 1'b1;
+"""),
+    ("""                if (format_bad) begin
+                    discard_q <= 1'b1;
+                end
+""", ""),
+    ("""    // Capture header and tail fields
+""", """    // Keep the discard flag through a reset
+    always_ff @(posedge clk) begin
+        if (frame_q) begin
+            discard_q <= 1'b0;
+        end else if (active_q && format_bad) begin
+            discard_q <= 1'b1;
+        end
+    end
+
+    // Capture header and tail fields
+"""),
+])
 PYTHON
 
 # Check that the issue-slot proof still states the window's expression, at the chip's window depth
@@ -98,7 +128,7 @@ fi
 
 # Prove each mutant equal to the design at its outputs
 failed=0
-for proof in sent_count_equiv issue_slot_equiv size_known_equiv size_start_equiv; do
+for proof in sent_count_equiv issue_slot_equiv size_known_equiv size_start_equiv discard_reset_equiv; do
     echo "proofs: $proof (sby, k-induction on z3)"
     (cd "$out" && timeout "$limit" sby -f $proof.sby > $proof.log 2>&1)
     code=$?
