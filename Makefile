@@ -9,7 +9,7 @@ export THREADS
 help:
 	@echo "make bench      run every testbench run on the RTL (Verilator)"
 	@echo "make seeds      run the chip testbench runs at seeds 2 to 17"
-	@echo "make proofs     prove the surviving sent-count and issue-slot mutants equal to the design (SBY)"
+	@echo "make proofs     prove the surviving link and issue-slot mutants equal to the design (SBY)"
 	@echo "make model      run the Murphi protocol models (outside CI)"
 	@echo "make place      synthesis to detailed placement"
 	@echo "make ci         what CI runs: lock, design, bench, mutants, seeds, proofs, flow to placement, early sign-off, floorplan check"

@@ -191,7 +191,7 @@ release's with the cases added since.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the seed sweep with the open bench cases of `signoff/pending`, the mutant proofs, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make bench` | Every testbench run on the RTL (`tests/run_bench.sh`, Verilator), with the directed case `sync_drops`; a case that stands open in `signoff/pending` is printed as open and must still fail |
 | `make seeds` | The twelve chip testbench runs at seeds 2 to 17 (`tests/run_seeds.sh`); the command's runs take seed 1 |
-| `make proofs` | The SBY proofs that the surviving sent-count mutant of `link_tx` and issue-slot mutant of `vault_window` are equal to the design (`tests/run_proofs.sh`) |
+| `make proofs` | The SBY proofs that surviving mutants are equal to the design: the sent count and the size flag (stuck at 1, and with `own_start` inverted) of `link_tx`, the discard flag without its reset in `link_rx`, and the issue slot of `vault_window` (`tests/run_proofs.sh`) |
 | `make model` | The Murphi link and vault models (Rumur; outside CI) |
 | `make place` | Synthesis to detailed placement in `build/flow/` |
 | `make gds` | The back end from the clock tree to the final GDS in `build/flow/final/` |
