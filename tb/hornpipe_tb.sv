@@ -116,6 +116,7 @@ module hornpipe_tb;
     packet_t last_forwarded;
     realtime neighbour_first[bit [7:0]];
     bit [7:0] forbidden_tags[$];
+    packet_t forward_expected[bit [7:0]];
 
     task automatic fail(string text);
         errors++;
@@ -264,6 +265,21 @@ module hornpipe_tb;
             end
             last_forwarded = request;
             neighbour_first[request.tag] = request.first_time;
+
+            // Compare a tracked request with the packet that the host sent
+            if (forward_expected.exists(request.tag)) begin
+                packet_t sent;
+                sent = forward_expected[request.tag];
+                forward_expected.delete(request.tag);
+                if (request.command != sent.command || request.cube != sent.cube || request.length != sent.length ||
+                    request.vault != sent.vault || request.bank != sent.bank || request.address != sent.address)
+                    fail($sformatf("%s reached the neighbour as %s", describe(sent), describe(request)));
+                for (int i = 0; i < int'(sent.length); i++) begin
+                    if (request.data[i] != sent.data[i])
+                        fail($sformatf("forwarded %s word %0d is %h, expected %h", describe(sent), i, request.data[i],
+                                       sent.data[i]));
+                end
+            end
         end
     end
 
@@ -1934,6 +1950,79 @@ module hornpipe_tb;
         drain();
     endtask
 
+    // Foreign writes of all ones, then of all zeros, wait in the upstream receiver's 128-byte buffer behind the held
+    // neighbour. Every foreign byte takes the next slot, so the bench's count of foreign bytes sent, modulo 128,
+    // names one fixed slot whatever slot the count starts at. A round sends 28 words, so each backlog starts 12
+    // words further round the buffer and four rounds put data bytes of each value into every slot.
+    localparam int BUFFER_BYTES = 8 * US_BUFFER_WORDS;
+    localparam int BACKLOG_ROUNDS = 4;
+
+    task automatic backlog_through_every_slot();
+        bit carried[2][BUFFER_BYTES];
+        int reached[2];
+        int position;
+        progress("foreign writes of all ones and all zeros waiting in every slot of the upstream buffer");
+        position = 0;
+        for (int round = 0; round < 2 * BACKLOG_ROUNDS; round++) begin
+            packet_t backlog[$];
+            bit value;
+            bit held;
+            int start;
+            value = round < BACKLOG_ROUNDS;
+
+            // Wait for the neighbour's whole buffer
+            for (int i = 0; i < 2000 && !neighbour_settled(); i++) cycles(1);
+            cycles(60);
+
+            // Fill the neighbour with two forwarded 6-word writes
+            block_forwarding(10'd360);
+            position += 2 * 8 * BIGGEST_PACKET;
+
+            // Queue 6, 6 and 4 words behind them, the host's whole credit
+            start = position;
+            for (int n = 0; n < 3; n++) begin
+                packet_t request;
+                request = make_request(CMD_WRITE, 3'(3 + n), 1'b0, 1'(n), 10'(380 + 8 * n), n < 2 ? 3'd4 : 3'd2);
+                for (int i = 0; i < 4; i++) request.data[i] = {64{value}};
+                request_forwarded.delete(request.tag);
+                forward_expected[request.tag] = request;
+                issue(request);
+                backlog.push_back(request);
+                position += 8 * (int'(request.length) + 2);
+            end
+            foreach (backlog[n]) wait_sent(backlog[n].tag);
+            cycles(20);
+
+            // Count the data bytes only if the whole backlog waited
+            held = u_neighbour.port.occupancy == 12 && u_host.port.available() == 0;
+            foreach (backlog[n]) if (request_forwarded.exists(backlog[n].tag)) held = 1'b0;
+            if (!held) begin
+                fail($sformatf("backlog round %0d did not wait whole: neighbour holds %0d words, host %0d credits",
+                               round, u_neighbour.port.occupancy, u_host.port.available()));
+            end else begin
+                foreach (backlog[n]) begin
+                    for (int b = 8; b < 8 * (int'(backlog[n].length) + 1); b++)
+                        carried[value][(start + b) % BUFFER_BYTES] = 1'b1;
+                    start += 8 * (int'(backlog[n].length) + 2);
+                end
+            end
+
+            // Release the neighbour and let the backlog drain
+            u_neighbour.hold = 1'b0;
+            drain();
+        end
+        if (forward_expected.size() != 0)
+            fail($sformatf("%0d backlog writes never reached the neighbour", forward_expected.size()));
+
+        // Report the slots reached
+        reached = '{0, 0};
+        foreach (carried[value, slot]) reached[value] += carried[value][slot];
+        progress($sformatf("backlog data bytes through the upstream buffer: 0xFF in %0d of %0d slots, 0x00 in %0d",
+                           reached[1], BUFFER_BYTES, reached[0]));
+        if (reached[1] != BUFFER_BYTES || reached[0] != BUFFER_BYTES)
+            fail("the backlog did not carry both data values through every slot of the upstream buffer");
+    endtask
+
     // Credit exhaustion and recovery
     task automatic test_credits();
         packet_t request;
@@ -1985,6 +2074,7 @@ module hornpipe_tb;
         // Read back the writes that waited in the upstream receiver's buffer
         for (int n = 0; n < 3; n++) issue(make_request(CMD_READ, 3'(3 + n), 1'b0, 1'b0, 10'(n * 8), 3'd4));
         drain();
+        backlog_through_every_slot();
 
         progress("full downstream FIFO");
         u_host.hold = 1'b1;
