@@ -27,7 +27,8 @@ with diodes counted only on the layers that join them, had marked one such gate 
 command measures is met, in every mode at every corner, and DRC, LVS and antennas pass. The one item that is not
 passed is the routing check's `top_layer` item, which stays on a row of its own in `signoff/pending` as a fault of
 the command. Clean rebuilds by `make` repeated earlier layouts exactly (repro-1 to repro-3 and repro-5, the last a
-clean `make signoff` of rel-14's commit with its report, own-check figures and views). The RTL is frozen at
+clean `make signoff` of rel-14's commit with its report, own-check figures and views), and repro-6 rebuilt rel-15
+from an empty folder with the same databases, GDS, verdict, figures and own checks. The RTL is frozen at
 ca7d0b8: an RTL change after that needs a reason from a report, a review or a failing test, and the two made since
 are listed in `doc/plan.rst`, section RTL freeze.
 
@@ -52,7 +53,15 @@ Closed:
   a read behind a write to its word that waits for the write data queue's read port, and the registers run reads
   SPI registers with SCK off the clk_core grid and while a drop is counted; with them the review draws at seeds 5
   and 6 catch 26 of 30 and 18 of 20 each (mutants-13, e9b8404), and the whole bench passes on rel-15's netlists
-  (func-8). The `sync_drops` case passes since 79cd168.
+  (func-8). The `sync_drops` case passes since 79cd168. Review draws at seeds 7 to 10 (mutants-14) then showed
+  more places that the bench did not reach, and since acc6c4b it also gives the chip a cube ID with bit 2 set,
+  resets each bench end on a quiet link, cuts a downstream NULL in its tail, fills the request queue with misread
+  NULLs, floods both receivers to saturate both drop counters, sends out-of-range lengths with a good CRC to both
+  receivers, holds both links' data to its data window so that a receiver on the wrong clock edge fails, rewrites
+  BIST_CONFIG during a BIST, fills the upstream byte buffer's every slot with ones and zeros in a backlog, and holds
+  a stored bit of each bank macro in the BIST fault bench. The draws at seeds 7, 8 and 10 then pass and seed 9
+  catches 24 of 30 (mutants-15); three more survivors are proven equal (proof-3), and the whole bench passes on the
+  synthesized and final netlists with 100.0% of lines and 99.6% of branches (func-10).
 - On rel-15: setup (+0.280 ns) and hold (+0.063 ns) in func, shift and bist at the slow, typical
   and fast corners, every port budget and port skew in every mode, slew, capacitance and fanout on every pin, clock slew,
   equivalence, gate-level simulation of every run, structure, size, placement, macros, the power grid, static IR
@@ -108,8 +117,16 @@ Open, with the cause of each (details in `runs/release.rst`):
   start, which the command proved equivalent in one run and not in the next (`runs/verification.rst`, mutants-9
   and mutants-12). One is a weakness of the bench: an acknowledge of the
   downstream drop count's crossing stuck at 1 only makes the crossing copy more often, which zero-delay simulation
-  cannot tell from the design, though in silicon the holding register could change while it is sampled. The
-  upstream drop counter's saturation at 65,535 is not tested, since it needs 65,536 drops.
+  cannot tell from the design, though in silicon the holding register could change while it is sampled.
+- The review draw at seed 9 misses the command's bar of 85% over all modules on the current bench: 24 of 30
+  (80%, mutants-15). Its six survivors are faults that no pin shows (an unreachable bit of the FIFO's rewind count,
+  an SPI request synchronizer whose extra strobe needs a frame within 30 ns of reset release, a byte buffer without
+  its reset whose reset value is never read, the FIFO macros' half of the BIST sweep, a bank read enable that only
+  writes through, and a transmitter size flag that proof-3 shows equal), reasoned in `runs/verification.rst`,
+  mutants-14. The command does not see the project's proofs. The seed-1 draw, which binds, passes.
+  Other draws still leave survivors reasoned the same way (mutants-15). The new cases raise the command's RTL
+  simulation time of the bench from 15.2 s (rel-15) to 16.9 s (func-10), and the twelve runs took about 33 s of wall
+  time together on a loaded machine, against the 40 s budget.
 - The flow's own timing after the repair reads setup misses of up to 0.74 ns on scan-enable pins, since it times
   `scan_en` as a clk_core input in func; sign-off holds `scan_en` low in func and bist and finds no miss in shift.
   The flow's shift-mode figure for the SPI output (-0.45 ns) uses the routed wires of the nets whose driver the ECO
@@ -146,17 +163,20 @@ d01dc96, which rebuilt rel-14 in full. rel-15 is the release run of 8437014 from
 RTL fix of `sync_drops`, the antenna ECO in rounds and the SPI output's pad driver rule: `make gds`, the command's
 full run with `--record`, the own checks (own-checks-15) and the views (views-17). fix-2 is the trial before it.
 func-8, mutants-13 and ci-39 are the function checks, review draws and CI of e9b8404, whose bench is the
-release's with the cases added since.
+release's with the cases added since. repro-6 is a second clean build of rel-15's layout from d0242f5 with the
+command's full run and the own checks. mutants-14 are review draws at seeds 7 to 10 on the release's bench, and
+func-10, mutants-15, proof-3, bench-s15 and ci-42 the function checks, review draws, proofs, seed sweep and CI of
+acc6c4b and its parents, whose bench adds the cases for their survivors.
 
 | Target | Limit | Result | Status | Commit, run |
 |---|---|---|---|---|
-| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 8437014, rel-15; e9b8404, func-8 |
+| Read interval, sustained 32-byte reads | at most 48 cycles | 48 cycles | met on RTL | 8437014, rel-15; acc6c4b, func-10 |
 | Pass-through latency, pin to pin | at most 4 cycles | 3.5 cycles on RTL and on the final netlist | met | 8437014, rel-15 and own-checks-15 |
 | Local read latency, last request beat to first response beat | at most 9 cycles | 5.5 cycles on RTL and on the final netlist | met | 8437014, rel-15 and own-checks-15 |
-| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2, with rel-15's bench and with the bench of e9b8404; the twelve runs at seeds 2 to 17 (192 runs); the directed case `sync_drops` passes since 79cd168 | met | 8437014, rel-15; e9b8404, func-8 and ci-39 |
-| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), with rel-15's bench and with the bench of e9b8404 | met | 8437014, rel-15; e9b8404, func-8 |
-| Line and branch coverage | 90% | 99.8% of lines and 99.4% of branches by the chip testbench alone | met | e9b8404, func-8 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | seed 1, which binds: 26 of 30 / 19 of 20 by the chip testbench alone, the control survivor proven equal by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal; at seeds 5 and 6: 26 of 30 / 18 of 20 each | met | e9b8404, func-8 and mutants-13; 0900095, mutants-8; b1479f6, proof-1; e748cdf, proof-2 |
+| Testbench runs on RTL | all pass | 12 of 12 (17 of 17 items), and the BIST fault bench's 2 of 2, with rel-15's bench and with the bench of acc6c4b; the twelve runs at seeds 2 to 17 (192 runs); the directed case `sync_drops` passes since 79cd168 | met | 8437014, rel-15; acc6c4b, func-10 and bench-s15 |
+| Testbench runs on the synthesized and final netlists | all pass | 24 of 24 items (gatesim), with rel-15's bench on rel-15's netlists and with the bench of acc6c4b on repro-6's | met | 8437014, rel-15; acc6c4b, func-10 |
+| Line and branch coverage | 90% | 100.0% of lines and 99.6% of branches by the chip testbench alone | met | acc6c4b, func-10 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | seed 1, which binds: 26 of 30 / 19 of 20 by the chip testbench alone, the control survivor proven equal by an own proof; review draws at seeds 2, 3 and 4: 28 of 30 / 19 of 20, 29 of 30 / 20 of 20 and 27 of 30 / 18 of 20, with survivor 98 of seed 4 proven equal; at seeds 5 and 6: 26 of 30 / 18 of 20 each; at seeds 7, 8, 9 and 10 on the newest bench: 27, 28, 24 and 28 of 30 / 16, 20, 19 and 20 of 20, with survivors 29 of seed 8 and 3 of seed 9 and control 108 of seed 7 proven equal | met at seed 1, which binds; the seed-9 review draw misses 85% | acc6c4b, func-10; 9e3ad81 and acc6c4b, mutants-15; 91d9b01, proof-3; e9b8404, mutants-13; 0900095, mutants-8; b1479f6, proof-1; e748cdf, proof-2 |
 | Protocol models | no error | link 27.3 million states, vault 3.2 million, no error | met | 23892b9, models-2 |
 | Placed cells | about 30,000 | 30,999 at detailed placement (the placer's count), 37,908 logic cells after the tree, repair and spares | met | 8437014, rel-15 |
 | Starting utilization | 53% | 53.30% (core 2056.32 um, die 2782.08 um) | met | 8437014, own-checks-15 |
@@ -180,7 +200,7 @@ release's with the cases added since.
 | LVS | clean | 26 of 26 items pass (macros and pad cells as black boxes) | met | 8437014, rel-15 |
 | Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 8437014, views-17 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (lock is not applicable in a clone, and record while `--record` renews it), routing open on its tool row alone | open | 8437014, rel-15 |
-| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; a clean `make signoff` gives the release's report, own-check figures and views; rel-15 was itself built from an empty build folder, and its stages up to the routed database equal fix-2's byte for byte, but no second clean build of it has been made | met for rel-8 to rel-14; not repeated for rel-15 | 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); d01dc96, repro-5 (rel-14's, in full); 8437014, rel-15 |
+| Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; a clean `make signoff` gives the release's report, own-check figures and views; rel-15 was itself built from an empty build folder, and repro-6, a second clean build of it with the command's full run and the own checks, gives the same 24 stage databases, netlist, GDS (by `strmcmp`), verdict, 115 figures but the simulation time, and own-check log | met | d0242f5, repro-6 (rel-15's, in full); 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); d01dc96, repro-5 (rel-14's, in full); 8437014, rel-15 |
 | CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 15 min 40 s with the machine free; 22 min 49 s beside a sign-off run, its own checks and two function runs; 18 min 57 s with the machine free, with both mutant proofs and the open `sync_drops` case; 16 min 44 s with the machine free, with the seed sweep, the mutant proof and the new bench cases; 16 min 16 s and 16 min 44 s beside a clean `make gds`, with both mutant proofs and the open `sync_drops` case; beside a clean `make signoff`, 16 min 11 s and 16 min 26 s with all of these, 12 min 14 s with the seed sweep and the mutant proof, and 14 min 33 s with the seed sweep; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | 9f1efaa, ci-40; e9b8404, ci-39; e5cd0c6, ci-37; 3b8c7f2, ci-36; 4bcb50d, ci-35; d9c6466, ci-34; 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
