@@ -123,7 +123,8 @@ Open, with the cause of each (details in `runs/release.rst`):
   an SPI request synchronizer whose extra strobe needs a frame within 30 ns of reset release, a byte buffer without
   its reset whose reset value is never read, the FIFO macros' half of the BIST sweep, a bank read enable that only
   writes through, and a transmitter size flag that proof-3 shows equal), reasoned in `runs/verification.rst`,
-  mutants-14. The command does not see the project's proofs. The seed-1 draw, which binds, passes.
+  mutants-14. The command does not see the project's proofs. The seed-1 draw, which binds, passes. The miss
+  stands in `signoff/pending` under `mutant_review_draws`.
   Other draws still leave survivors reasoned the same way (mutants-15). The new cases raise the command's RTL
   simulation time of the bench from 15.2 s (rel-15) to 16.9 s (func-10), and the twelve runs took about 33 s of wall
   time together on a loaded machine, against the 40 s budget.
