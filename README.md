@@ -202,7 +202,7 @@ acc6c4b and its parents, whose bench adds the cases for their survivors.
 | Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); the pinout gives each pad's port, pad pin and bond pad opening; records in `runs/` | met | 8437014, views-17 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (lock is not applicable in a clone, and record while `--record` renews it), routing open on its tool row alone | open | 8437014, rel-15 |
 | Clean rebuild by `make` | same layout | every stage database equal to the release's byte for byte; GDS equal by `strmcmp`; a clean `make signoff` gives the release's report, own-check figures and views; rel-15 was itself built from an empty build folder, and repro-6, a second clean build of it with the command's full run and the own checks, gives the same 24 stage databases, netlist, GDS (by `strmcmp`), verdict, 115 figures but the simulation time, and own-check log | met | d0242f5, repro-6 (rel-15's, in full); 1309a35, repro-1; 47be265, repro-2 (rel-8's layout); 8dd854a, repro-3 (rel-13's); d01dc96, repro-5 (rel-14's, in full); 8437014, rel-15 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 20 min 55 s and 22 min 25 s beside function runs, mutant draws and a sign-off run, with the new bench cases and five mutant proofs; 15 min 40 s with the machine free; 22 min 49 s beside a sign-off run, its own checks and two function runs; 18 min 57 s with the machine free, with both mutant proofs and the open `sync_drops` case; 16 min 44 s with the machine free, with the seed sweep, the mutant proof and the new bench cases; 16 min 16 s and 16 min 44 s beside a clean `make gds`, with both mutant proofs and the open `sync_drops` case; beside a clean `make signoff`, 16 min 11 s and 16 min 26 s with all of these, 12 min 14 s with the seed sweep and the mutant proof, and 14 min 33 s with the seed sweep; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | acc6c4b, ci-42; 91d9b01, ci-41; 9f1efaa, ci-40; e9b8404, ci-39; e5cd0c6, ci-37; 3b8c7f2, ci-36; 4bcb50d, ci-35; d9c6466, ci-34; 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 19 min 46 s with the machine free on the final tree; 20 min 55 s and 22 min 25 s beside function runs, mutant draws and a sign-off run, with the new bench cases and five mutant proofs; 15 min 40 s with the machine free; 22 min 49 s beside a sign-off run, its own checks and two function runs; 18 min 57 s with the machine free, with both mutant proofs and the open `sync_drops` case; 16 min 44 s with the machine free, with the seed sweep, the mutant proof and the new bench cases; 16 min 16 s and 16 min 44 s beside a clean `make gds`, with both mutant proofs and the open `sync_drops` case; beside a clean `make signoff`, 16 min 11 s and 16 min 26 s with all of these, 12 min 14 s with the seed sweep and the mutant proof, and 14 min 33 s with the seed sweep; before the sweep, 6 min 5 s to 10 min 4 s with the machine free, 8 min 30 s beside a sign-off run, 9 min 31 s beside a clean rebuild, 6 min 17 s on nine cores beside a clean rebuild, 29 min 53 s held to one core | met | dd9c9d4, ci-43; acc6c4b, ci-42; 91d9b01, ci-41; 9f1efaa, ci-40; e9b8404, ci-39; e5cd0c6, ci-37; 3b8c7f2, ci-36; 4bcb50d, ci-35; d9c6466, ci-34; 2d85415, ci-33; 65a3ebd, ci-32; 0438272, ci-31; d907ba2, ci-30; 3cf4ca5, ci-24; c166628, ci-25; 3e0ac86, ci-26; 454c4d2, ci-27; 8050902, ci-28; d55e3ab, ci-29; 0995a26, ci-18; 9455d89, ci-23; da37617, ci-11 |
 
 ## Using the repository
 
