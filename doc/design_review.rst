@@ -126,10 +126,11 @@ First round
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
      - Sign-off checks constrained and exceptions.
    * - R16
-     - The via stacks from TopMetal2 to the macros' Metal4 supply pins land on Metal5 and block about 6% of its
-       tracks over the macros.
+     - The via stacks from the top metals to the macros' Metal4 supply pins land on Metal5 and block up to 4.6% of
+       its tracks over a macro.
      - minor
-     - The blockage is counted in the Metal5 budget, and the stacks are placed near the macros' pin edges.
+     - The blockage is counted in the Metal5 budget, and only the rows of stacks nearest each macro's pin edge that
+       reach a new pin are kept.
      - Global-route congestion map.
 
 These budgets were recomputed and found to hold: the macro area of 1.742 mm2 and a core near 2.08 mm at 53%, 22 pads

@@ -118,14 +118,15 @@ The upstream receiver routes each packet on its first beat. A READ or WRITE whos
 pins is local and goes to its vault. Any other READ or WRITE is foreign and is forwarded downstream, or answered
 with ERROR_RESP while the downstream link is not up. NULL and INIT are consumed by the link. Every response received
 from downstream is forwarded upstream. Both transmitters rewrite the tail of every packet they send with their own
-counts and a fresh CRC.
+counts and a fresh CRC. A forwarded packet keeps its header and data words as received, reserved bits included.
 
 A foreign packet can be forwarded before its own CRC has been checked. Once one of its incoming CRC bytes has
-mismatched, that byte and every later CRC byte is sent inverted, so the packet still fails at the next hop. An
-ERROR_RESP is released only after the foreign request's CRC has passed; a foreign request that fails its CRC while
-the downstream link is down gets no response. A foreign request whose length is outside its command's range is
-dropped and counted, and the part of it already forwarded fails its check at the next hop, which drops and counts it
-as well.
+mismatched, that byte and every later CRC byte is sent inverted, so the packet still fails at the next hop. A
+forwarded packet that fails its CRC is not counted here, and the next hop drops and counts it. An ERROR_RESP is
+released only after the foreign request's CRC has passed, and a foreign request that fails its CRC while the
+downstream link is down gets no response. A foreign request whose length is outside its command's range is dropped
+and counted. Only its first beat leaves, followed by idle beats, and it is charged the six words that it waited for.
+The next hop drops and counts it as well.
 
 Credits
 -------
@@ -273,16 +274,18 @@ Address Name             Type Fields
 ======= ================ ==== ====================================================================================
 0x00    ID               RO   0x4850
 0x01    STATUS           RO   0 us link up; 1 ds link up; 2 BIST done; 3 BIST pass; 6:4 ``cube_id``; 7 ``bist_mode``
-0x02    CONTROL          RW   0 downstream link reset (reads 1 until done); 1 BIST start (reads 1 while BIST runs)
+0x02    CONTROL          RW   0 downstream link reset (reads 1 until its 16 reset cycles have ended); 1 BIST
+                              start (reads 1 while BIST runs)
 0x03    BIST_CONFIG      RW   2:0 backgrounds to run, 1 to 7, 0 for all seven
 0x04    BIST_FAIL        RO   9:0 sticky fail flag of each macro, in the order of the plan's memory table
 0x05    US_DROPS         RO   Packets dropped by the upstream receiver, saturating at 0xFFFF; a write clears it
-0x06    DS_DROPS         RO   Packets dropped by the downstream receiver, saturating at 0xFFFF; a write clears it
+0x06    DS_DROPS         RO   Packets dropped by the downstream receiver, saturating at 0xFFFF, kept by a
+                              downstream link reset; a write clears it
 0x07    SCRATCH          RW   15:0 free for the host
 ======= ================ ==== ====================================================================================
 
-Unlisted addresses read zero and ignore writes. Writing 1 to a bit of CONTROL starts its action; writing 0 has no
-effect.
+Addresses and bits that are not listed read zero and ignore writes. Writing 1 to a bit of CONTROL starts its action,
+and writing 0 has no effect.
 
 BIST
 ----
@@ -309,9 +312,10 @@ Downstream link     CONTROL bit 0                  ``clk_ds_rx`` domain, FIFO, t
 Frame reset         ``spi_cs_n`` high              The SPI shifter and bit counter                   200 ns
 =================== ============================== ================================================ ===========
 
-A chip reset asserts at once and releases on each clock's next edges through a reset synchronizer, and
-``clk_ds_rx`` may be stopped during it. The first access may come in the first cycle after ``rst_n`` rises: the
-upstream link starts with INIT, so no packet is taken before the link is up. The downstream link reset waits until
+A chip reset asserts at once and releases through a reset synchronizer in each clock domain, and ``clk_ds_rx`` may
+be stopped during it. Each domain leaves reset on the second edge of its clock after ``rst_n`` rises. A packet that
+starts earlier is not seen, and an INIT request missed so is repeated by the far end 256 cycles later. The upstream
+link starts with INIT, so no packet is taken before the link is up. The downstream link reset waits until
 the response merge has finished any FIFO packet that it started, then holds the downstream side in reset for 16
 ``clk_core`` cycles, which covers the synchronizers of both clocks while ``ds_rx_clk`` runs. Upstream traffic and
 the vaults keep running; foreign requests get ERROR_RESP until the downstream link is up again. While any logic is

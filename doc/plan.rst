@@ -248,7 +248,7 @@ Frame reset            ``spi_cs_n`` high     SPI shifter and bit counter        
 ====================== ===================== =================================================== ================
 
 The chip reset asserts at once and releases in each domain through its reset synchronizer. The clk_ds_rx domain
-releases at the first edge of ``ds_rx_clk``, so it may be stopped during the reset. The downstream link reset waits
+releases on the second edge of ``ds_rx_clk``, so it may be stopped during the reset. The downstream link reset waits
 until the merge has finished any FIFO packet that it started, and then holds the downstream side for 16 clk_core
 cycles, which covers the synchronizers of both clocks. Upstream traffic and the vaults keep running during it. No
 port takes a transfer and no receiver returns credit while the logic behind it is in reset. The details, including
@@ -458,16 +458,28 @@ Power grid
 ----------
 
 The core ring and grid use TopMetal1 and TopMetal2 only. The ring is two 10 um lines per layer with 5 um between
-them, and each of the eight core supply pads joins the ring on its own side. Stripes are 2.2 um wide on TopMetal1
-(vertical) and TopMetal2 (horizontal), a VDD and VSS pair every 75.6 um. Metal1 follow-pins feed the rows. Where a
-TopMetal2 line is wider than 5 um and runs beside another for over 50 um, the two are at least 5 um apart (the kit's
-rule TM2.bR), in the ring too.
+them, and each of the eight core supply pads joins the ring on its own side. The TopMetal1 stripes (vertical) are
+15.0 um wide with 22.8 um between VDD and VSS, a pair every 75.6 um. The TopMetal2 stripes (horizontal) are 10.0 um
+wide with 12.5 um between them, a pair every 45.0 um. Metal1 follow-pins feed the rows and reach TopMetal1 through
+stacks two cuts wide. Where a TopMetal2 line is wider than 5 um and runs beside another for over 50 um, the two are
+at least 5 um apart (the kit's rule TM2.bR), in the ring too.
 
-The macros' supply pins are vertical Metal4 lines. The horizontal TopMetal2 stripes cross them and reach them through
-via stacks, so Metal5 carries no power straps over the macros. The stacks are placed near the macros' pin edges,
-where the periphery supply pins can be reached. Each stack still lands on Metal5, and a 2.2 um VDD and VSS pair every
-75.6 um blocks 2 x 2.2 / 75.6 = 5.8% of the Metal5 tracks over the macros. This blockage is counted in the Metal5
-budget and is checked on the global-route congestion map.
+The macros' supply pins are vertical Metal4 lines. VSS pins run the full height of a macro, and VDD pins are split
+into a band along the pin edge and the array's band beyond it. The core TopMetal1 stripes stop at the macros, and the
+TopMetal2 stripes that cross a macro reach its pins through via stacks, so Metal5 carries no power straps over the
+macros. The TopMetal2 stripes of one net leave 45.0 - 10.0 = 35.0 um between them, less than the shallowest band
+(38.8 um), so each net crosses every band. Each bank macro also carries ten TopMetal1 pairs of its own, 2.81 um wide
+with 2.81 um between them, a pair every 78.68 um, five over each of its two pin arrays. Each of these stripes lies
+over a pin of its own net, joins the TopMetal2 stripes that cross it and reaches the pin through a stack at the pin's
+middle.
+
+Once the grid is built, the flow keeps only the rows of stacks nearest each macro's pin edge that reach a supply pin
+not yet reached. Each stack down to a macro is two cuts deep (``-max_rows 2``) and lands a pad 1.46 um tall on
+Metal5, so a row of them closes (1.46 + 2 x 0.24 + 0.2) / 0.42 = 5.1 Metal5 tracks (the pad, its spacing on both
+sides and a wire, over the track pitch). A queue or FIFO macro keeps three rows, one for VSS and one for each VDD
+band, which close 15 of its 326 or 523 tracks (4.6% or 2.9%), and a bank keeps seven, three of them under its own
+TopMetal1 stripes, which close 36 of its 801 tracks (4.5%). This blockage is counted in the Metal5 budget and is
+checked on the global-route congestion map.
 
 The static IR drop on each supply net must stay within 2% of the supply at 1.25 times the peak power. Static drop
 scales with current, so the limit at the peak itself is 2% / 1.25 = 1.6%. The peak is the larger of the sustained
