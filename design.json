@@ -4,6 +4,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/scan_enable_gate.sv",
     "rtl/lib/scan_tie.sv",
     "rtl/lib/sram_1024x64.sv",
     "rtl/lib/sram_2p_256x32.sv",

@@ -34,7 +34,7 @@ Port               Dir   Width  Function
 ``rst_n``          in    1      Chip reset, low active, asynchronous assertion
 ``cube_id``        in    3      This chip's cube ID, static
 ``test_mode``      in    1      Scan test mode, static
-``scan_en``        in    1      Scan shift enable, used only while ``test_mode`` is high
+``scan_en``        in    1      Scan shift enable, ignored while ``test_mode`` is low
 ``bist_mode``      in    1      Memory BIST mode, static
 ================== ===== ====== =========================================================================
 
@@ -156,7 +156,7 @@ response within its time-out.
 
 A transmitter that has nothing to send, or whose next packet waits for credits, sends a NULL:
 
-- once ``returned`` has changed since it was last sent and 32 cycles have passed with nothing sent, or
+- once ``returned`` differs from the count last sent and has not changed for 32 cycles with nothing sent, or
 - 1024 cycles after the start of the last packet that it sent, whether or not credits are pending.
 
 The second rule keeps a link alive after a lost NULL or tail. A NULL in progress is abandoned as soon as a packet
@@ -176,14 +176,17 @@ other packet without counting it.
 Good packet received        Action
 =========================== ==================================================================================
 INIT request                Zero ``taken``, ``charged`` and ``limit``; set ``returned`` to the free words of the
-                            buffer; send one INIT answer ahead of any other packet. The state does not change.
+                            buffer; send one INIT answer ahead of any packet not yet given credit. The state
+                            does not change.
 INIT answer                 In SYNC, once 128 cycles of the receiving clock have passed since the reset ended: go
                             to UP. Otherwise ignore.
 Any other, in SYNC          Drop without counting
 =========================== ==================================================================================
 
-An end answers every request once. Until its answer has started it offers no credit, so no packet leaves between a
-request and its answer, and the answer marks the point from which the far end counts. An end must start an answer
+An end answers every request once. Until its answer has started it offers no credit, and the answer marks the point
+from which the far end counts. Only a packet that was given credit before the request arrived can leave between a
+request and its answer. On the downstream link that is a forwarded packet given credit in the cycle before the
+request reached ``ds_tx``, and the far end, still in SYNC, drops it. An end must start an answer
 within 96 cycles of the request's last beat. The chip does so within 80, because it only finishes the packet or NULL
 that it is sending (at most 48 beats).
 
@@ -316,7 +319,10 @@ A chip reset asserts at once and releases through a reset synchronizer in each c
 be stopped during it. Each domain leaves reset on the second edge of its clock after ``rst_n`` rises. A packet that
 starts earlier is not seen, and an INIT request missed so is repeated by the far end 256 cycles later. The upstream
 link starts with INIT, so no packet is taken before the link is up. The downstream link reset waits until
-the response merge has finished any FIFO packet that it started, then holds the downstream side in reset for 16
-``clk_core`` cycles, which covers the synchronizers of both clocks while ``ds_rx_clk`` runs. Upstream traffic and
-the vaults keep running; foreign requests get ERROR_RESP until the downstream link is up again. While any logic is
-in reset, the port in front of it takes no transfer and returns no credit.
+the response merge has finished any FIFO packet that it started and ``ds_tx`` has sent any forwarded packet that it
+started, then holds the downstream side in reset for 16 ``clk_core`` cycles, which covers the synchronizers of both
+clocks while ``ds_rx_clk`` runs. Upstream traffic and the vaults keep running. From the CONTROL write until the
+downstream link is up again, foreign requests get ERROR_RESP, and so does a foreign request that was waiting for
+downstream credit when the write came, once its CRC has passed. If its CRC fails, it is dropped and counted. A chip
+reset changes no stored word other than those of a bank write in progress. While any logic is in reset, the port in
+front of it takes no transfer and returns no credit.

@@ -107,7 +107,7 @@ A NULL is a header and a tail (16 beats) that carries credits only. It needs no 
 never forwarded, so returned credits always get through a full buffer. A transmitter that has nothing to send, or
 whose next packet waits for credits, starts a NULL in two cases:
 
-- ``returned`` has changed since it was last sent and 32 cycles have passed with nothing sent, or
+- ``returned`` differs from the count last sent and has not changed for 32 cycles with nothing sent, or
 - 1024 cycles have passed since the start of the last packet it sent (keepalive).
 
 The 32-cycle wait stops a read's own freed credits from starting a NULL just before its response is ready. The
@@ -118,7 +118,7 @@ a NULL on the link.
 INIT starts a link, and is either a request or an answer. After a reset of its side of a link, an end is in SYNC
 with its counts at zero. It sends a request 240 cycles after the reset and every 256 cycles after that, and nothing
 else but answers. A request zeroes the receiving end's counts for both directions, sets its ``returned`` to the free
-words of its buffer, and is answered once, ahead of any other packet. An answer moves an end in SYNC to UP, unless it
+words of its buffer, and is answered once, ahead of any packet not yet given credit. An answer moves an end in SYNC to UP, unless it
 arrives in the first 128 cycles after the end's reset. The full table is in *Hornpipe-AMB interface*, section Link
 start.
 
@@ -249,8 +249,12 @@ Frame reset            ``spi_cs_n`` high     SPI shifter and bit counter        
 
 The chip reset asserts at once and releases in each domain through its reset synchronizer. The clk_ds_rx domain
 releases on the second edge of ``ds_rx_clk``, so it may be stopped during the reset. The downstream link reset waits
-until the merge has finished any FIFO packet that it started, and then holds the downstream side for 16 clk_core
-cycles, which covers the synchronizers of both clocks. Upstream traffic and the vaults keep running during it. No
+until the merge has finished any FIFO packet that it started and ``ds_tx`` any forwarded one, and then holds the
+downstream side for 16 clk_core cycles, which covers the synchronizers of both clocks. Upstream traffic and the vaults
+keep running during it. From the request on, ``us_rx`` routes foreign requests to ERROR_RESP, and reads out a foreign
+packet that was waiting for credit instead of forwarding it, answering it with ERROR_RESP once its tail shows a good
+CRC, or dropping and counting it on a bad one. A bank sequencer's enables take the chip reset at a clock edge and its address has no reset, so the 1024x64
+macro's enables and address change only at clock edges and a reset in the middle of a write moves no word. No
 port takes a transfer and no receiver returns credit while the logic behind it is in reset. The details, including
 the first access after each reset, are in *Hornpipe-AMB interface*, section Resets.
 
@@ -528,7 +532,8 @@ from its pad, since it captures half a shift cycle after the input changes. A ri
 wire from the pad. This is why every chain starts on a falling-edge flip-flop.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``SCE`` driven by ``scan_en``, so gated
-clocks run during shift. In shift mode the clock multiplexers put the clk_ds_rx and clk_spi trees on clk_core, and
+clocks run during shift. ``scan_en`` passes an AND gate with ``test_mode`` (``scan_enable_gate``) before it reaches the
+clock gates and the scan flip-flops, so the pin has no effect in func and bist. In shift mode the clock multiplexers put the clk_ds_rx and clk_spi trees on clk_core, and
 both frame outputs are held low so that a neighbour in func mode takes in nothing.
 
 The BIST runs March C- on all ten macros at once: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).

@@ -61,10 +61,12 @@ proc set_wire_parasitics {} {
 }
 
 # Read the functional constraints for optimization
-# Scan enable stays free here, so that repair buffers it and shift paths get hold repair later.
+# Scan enable stays free here, so that repair buffers it and shift paths get hold repair later. Its gate's test
+# mode input is held at 1 for the same reason, since functional mode would make the gate's output constant.
 proc read_flow_constraints {} {
     read_sdc constraints/hornpipe_func.sdc
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins u_pad_scan_en/p2c]
+    set_case_analysis 1 [get_pins u_scan_enable.u_cell/B]
     set_input_delay -clock clk_core 0.0 [get_ports scan_en]
 }

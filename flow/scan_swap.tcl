@@ -4,12 +4,12 @@ source [file dirname [info script]]/load.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Find the scan enable behind its pad
-set scan_en_pad [$block findInst u_pad_scan_en]
-if {$scan_en_pad == "NULL"} {
-    error "Scan swap: no pad u_pad_scan_en"
+# Find the scan enable that test mode qualifies
+set scan_enable_gate [$block findInst u_scan_enable.u_cell]
+if {$scan_enable_gate == "NULL"} {
+    error "Scan swap: no scan enable gate u_scan_enable.u_cell"
 }
-set scan_en [[$scan_en_pad findITerm p2c] getNet]
+set scan_en [[$scan_enable_gate findITerm X] getNet]
 
 # Rebuild every flop as its scan twin, keeping its name and nets, with the scan enable tied
 # The swap must come before the power grid, since scan_replace crashes on IHP once the grid exists.
@@ -37,13 +37,13 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops swapped"
 
-# Check every clock gate takes its test enable from scan_en
+# Check every clock gate takes its test enable from the qualified scan enable
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] != "sg13g2_slgcp_1"} {
         continue
     }
     if {[[$inst findITerm SCE] getNet] != $scan_en} {
-        error "Scan swap: clock gate [$inst getName] has SCE off scan_en"
+        error "Scan swap: clock gate [$inst getName] has SCE off [$scan_en getName]"
     }
 }
 

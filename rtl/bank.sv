@@ -93,31 +93,37 @@ module bank (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Reset the sequencer's enables at a clock edge and leave its address without reset. The macro's enables and
+    // address then change only at clock edges, so a chip reset in the middle of a write never moves the write
+    // to another word.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             remaining <= 3'd0;
             idle <= 1'b1;
             sequence_write <= 1'b0;
-            sequence_addr <= 10'd0;
-            sequence_word <= 2'd0;
-            sequence_slot <= 1'b0;
         end else begin
             remaining <= remaining_next;
             idle <= (remaining_next == 3'd0);
             if (read_issue) begin
                 sequence_write <= 1'b0;
-                sequence_addr <= read_addr + 10'd1;
-                sequence_word <= 2'd1;
-                sequence_slot <= issue_slot;
             end else if (write_issue) begin
                 sequence_write <= 1'b1;
-                sequence_addr <= write_addr;
-                sequence_word <= 2'd0;
-                sequence_slot <= issue_slot;
-            end else if (busy) begin
-                sequence_addr <= sequence_addr + 10'd1;
-                sequence_word <= sequence_word + 2'd1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_issue) begin
+            sequence_addr <= read_addr + 10'd1;
+            sequence_word <= 2'd1;
+            sequence_slot <= issue_slot;
+        end else if (write_issue) begin
+            sequence_addr <= write_addr;
+            sequence_word <= 2'd0;
+            sequence_slot <= issue_slot;
+        end else if (busy) begin
+            sequence_addr <= sequence_addr + 10'd1;
+            sequence_word <= sequence_word + 2'd1;
         end
     end
 

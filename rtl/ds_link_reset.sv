@@ -5,6 +5,7 @@ module ds_link_reset (
     input  logic rst_n,
     input  logic request,
     input  logic fifo_active,
+    input  logic stream_active,
     output logic fifo_hold,
     output logic reset_active,
     output logic busy
@@ -22,7 +23,8 @@ module ds_link_reset (
     logic [4:0] count_q;
     logic       reset_q;
 
-    // Let the merge finish a FIFO packet, then hold the downstream side in reset
+    // Let the merge finish a FIFO packet and the downstream transmitter a forwarded one, then hold the downstream
+    // side in reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= STATE_IDLE;
@@ -36,7 +38,7 @@ module ds_link_reset (
                     end
                 end
                 STATE_DRAIN: begin
-                    if (!fifo_active) begin
+                    if (!fifo_active && !stream_active) begin
                         state_q <= STATE_RESET;
                         count_q <= 5'd0;
                         reset_q <= 1'b1;

@@ -188,9 +188,7 @@ module ds_rx (
             end else begin
                 taken_q <= taken_step;
             end
-            if (drop_count || drop_previous_count || first_drop_count) begin
-                drop_total_q <= drop_total_q + 8'd1;
-            end
+            drop_total_q <= drop_total_q + 8'(drop_count | first_drop_count) + 8'(drop_previous_count);
         end
     end
 

@@ -17,6 +17,7 @@ module ds_tx (
     input  logic        stream_frame,
     input  logic [7:0]  stream_data,
     input  logic        stream_crc_bad,
+    output logic        stream_busy,
 
     // Pins
     input  logic        bist_mode,
@@ -44,6 +45,7 @@ module ds_tx (
         .stream_crc_bad (stream_crc_bad),
         .override_en (bist_mode),
         .override_data (8'd0),
+        .stream_busy (stream_busy),
         .tx_frame (tx_frame),
         .tx_data (tx_data)
     );

@@ -38,6 +38,7 @@ module hornpipe #(
     logic rst_n_core;
     logic [2:0] cube_id_core;
     logic test_mode_core;
+    logic scan_en_pad;
     logic scan_en_core;
     logic bist_mode_core;
     logic us_tx_clk_core;
@@ -191,7 +192,14 @@ module hornpipe #(
 
     sg13g2_IOPadIn u_pad_scan_en (
         .pad (scan_en),
-        .p2c (scan_en_core)
+        .p2c (scan_en_pad)
+    );
+
+    // Pass scan enable in test mode alone, so that the pin can float or toggle in functional use
+    scan_enable_gate u_scan_enable (
+        .scan_en (scan_en_pad),
+        .test_mode (test_mode_core),
+        .scan_enable (scan_en_core)
     );
 
     sg13g2_IOPadIn u_pad_bist_mode (

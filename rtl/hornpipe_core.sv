@@ -97,6 +97,7 @@ module hornpipe_core #(
     logic [11:0] us_limit;
     logic        ds_link_up;
     logic        ds_request_toggle;
+    logic        ds_open;
     logic        fwd_valid;
     logic        fwd_frame;
     logic [7:0]  fwd_data;
@@ -130,7 +131,7 @@ module hornpipe_core #(
         .request_toggle (us_request_toggle),
         .returned (us_returned),
         .limit (us_limit),
-        .ds_link_up (ds_link_up),
+        .ds_open (ds_open),
         .fwd_valid (fwd_valid),
         .fwd_frame (fwd_frame),
         .fwd_data (fwd_data),
@@ -160,6 +161,7 @@ module hornpipe_core #(
     logic        ds_stream_frame;
     logic [7:0]  ds_stream_data;
     logic        ds_stream_crc_bad;
+    logic        ds_stream_busy;
     logic [11:0] ds_limit;
     logic [11:0] ds_returned_offset;
     logic [11:0] fifo_read_pointer;
@@ -174,7 +176,7 @@ module hornpipe_core #(
         .fwd_data (fwd_data),
         .fwd_crc_bad (fwd_crc_bad),
         .fwd_take (fwd_take),
-        .ds_link_up (ds_link_up),
+        .ds_open (ds_open),
         .ds_credit_available (ds_credit_available),
         .stream_valid (ds_stream_valid),
         .stream_frame (ds_stream_frame),
@@ -195,6 +197,7 @@ module hornpipe_core #(
         .stream_frame (ds_stream_frame),
         .stream_data (ds_stream_data),
         .stream_crc_bad (ds_stream_crc_bad),
+        .stream_busy (ds_stream_busy),
         .bist_mode (bist_mode_core),
         .tx_clk (ds_tx_clk),
         .tx_frame (ds_tx_frame_out),
@@ -433,10 +436,14 @@ module hornpipe_core #(
         .rst_n (rst_core_n),
         .request (ds_link_reset_req),
         .fifo_active (fifo_active),
+        .stream_active (ds_stream_valid | ds_stream_busy),
         .fifo_hold (fifo_hold),
         .reset_active (ds_reset_active),
         .busy (ds_link_reset_busy)
     );
+
+    // Forward nothing new once a downstream link reset is asked for
+    assign ds_open = ds_link_up & ~ds_link_reset_busy;
 
     // Register port
     logic        bist_start;

@@ -21,6 +21,9 @@ module link_tx (
     input  logic        override_en,
     input  logic [7:0]  override_data,
 
+    // Packet in progress from the stream
+    output logic        stream_busy,
+
     // Falling-edge output registers
     output logic        tx_frame,
     output logic [7:0]  tx_data
@@ -51,6 +54,8 @@ module link_tx (
     logic [11:0] returned_sent_q;
     logic        fresh_q;
     logic [7:0]  idle_count_q;
+    logic [11:0] returned_seen_q;
+    logic [5:0]  wait_count_q;
     logic [9:0]  start_count_q;
     logic        frame_q;
     logic [7:0]  data_q;
@@ -104,8 +109,12 @@ module link_tx (
     );
 
     // Decide what leaves next
-    assign null_due = ((returned != returned_sent_q || fresh_q) && idle_count_q >= 8'd32) || (start_count_q == 10'h3FF);
-    assign stream_start = stream_valid & stream_frame & link_up & ~answer_due;
+    assign null_due = ((returned != returned_sent_q || fresh_q) && wait_count_q == 6'd32) || (start_count_q == 10'h3FF);
+
+    // Start every packet that the source offers. A source offers one only on credit, which was zero while an answer
+    // was due or the link was down, and the answer waits behind it, since the credit was given a cycle earlier.
+    assign stream_start = stream_valid & stream_frame;
+    assign stream_busy = (mode_q == MODE_STREAM);
     assign stream_continue = (mode_q == MODE_STREAM) & stream_valid & ~stream_frame;
     assign own_start = (mode_q == MODE_IDLE) & ~stream_start &
                        (answer_due | (link_up ? null_due : (idle_count_q >= 8'd240)));
@@ -245,13 +254,16 @@ module link_tx (
         end
     end
 
-    // Count idle and keepalive cycles. An answer sent in SYNC does not restart the count, so requests keep
-    // their own 256-cycle rhythm.
+    // Count idle, credit wait and keepalive cycles. An answer sent in SYNC does not restart the idle count, so
+    // requests keep their own 256-cycle rhythm. Credits wait 32 cycles from their last change with nothing sent,
+    // so that a read's own freed credits never start a NULL just before its response.
     assign own_answer_now = (own_start & answer_due) | ((mode_q == MODE_OWN) & own_answer_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_count_q <= 8'd0;
+            wait_count_q <= 6'd0;
+            returned_seen_q <= 12'd0;
             start_count_q <= 10'd0;
         end else begin
             if (in_packet_next && (link_up || !own_answer_now)) begin
@@ -259,6 +271,12 @@ module link_tx (
             end else if (idle_count_q != 8'hFF) begin
                 idle_count_q <= idle_count_q + 8'd1;
             end
+            if (in_packet_next || returned != returned_seen_q) begin
+                wait_count_q <= 6'd0;
+            end else if (wait_count_q != 6'd32) begin
+                wait_count_q <= wait_count_q + 6'd1;
+            end
+            returned_seen_q <= returned;
             if (frame_next) begin
                 start_count_q <= 10'd0;
             end else if (start_count_q != 10'h3FF) begin

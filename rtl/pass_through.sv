@@ -11,8 +11,8 @@ module pass_through (
     input  logic        fwd_crc_bad,
     output logic        fwd_take,
 
-    // Downstream link
-    input  logic        ds_link_up,
+    // Downstream link up and not being reset
+    input  logic        ds_open,
     input  logic [11:0] ds_credit_available,
 
     // Byte stream to ds_tx
@@ -23,7 +23,7 @@ module pass_through (
 );
 
     // Start a packet only when the largest request fits, since its length arrives one beat later
-    assign fwd_take = fwd_valid & (~fwd_frame | (ds_link_up & (ds_credit_available >= 12'd6)));
+    assign fwd_take = fwd_valid & (~fwd_frame | (ds_open & (ds_credit_available >= 12'd6)));
 
     // Register the forwarded byte
     always_ff @(posedge clk or negedge rst_n) begin

@@ -16,8 +16,8 @@ module us_rx (
     output logic [11:0] returned,
     output logic [11:0] limit,
 
-    // Downstream link state for routing
-    input  logic        ds_link_up,
+    // Downstream link up and not being reset
+    input  logic        ds_open,
 
     // Foreign bytes to pass_through
     output logic        fwd_valid,
@@ -156,7 +156,7 @@ module us_rx (
             first_kind = KIND_NONE;
         end else if (first_cube == cube_id) begin
             first_kind = KIND_LOCAL;
-        end else if (ds_link_up) begin
+        end else if (ds_open) begin
             first_kind = KIND_FOREIGN;
         end else begin
             first_kind = KIND_ERROR;
@@ -301,6 +301,9 @@ module us_rx (
     logic        head_error;
     logic [2:0]  head_size;
     logic [1:0]  head_ready;
+    logic        head_error_load;
+    logic        drain_error_q;
+    logic [31:0] drain_header_q;
 
     assign request_entry = '{
         foreign: 1'b0,
@@ -340,6 +343,9 @@ module us_rx (
     logic [8:0]  byte_ahead;
     logic [8:0]  byte_in;
     logic [7:0]  store_data;
+    logic        fwd_pending;
+    logic        drain_q;
+    logic        drain_take;
 
     assign write_foreign = beat_valid & (kind_now == KIND_FOREIGN) & ~drop_now;
     assign store_data = beat_crc ? {7'd0, crc_mismatch} : beat_data;
@@ -376,7 +382,8 @@ module us_rx (
     assign byte_head_frame = byte_head[8];
     assign head_foreign = queue_empty ? bypass_frame : queue_head.foreign;
 
-    assign fwd_valid = (byte_nonempty_q | write_foreign) & (~byte_head_frame | head_foreign);
+    assign fwd_pending = (byte_nonempty_q | write_foreign) & (~byte_head_frame | head_foreign);
+    assign fwd_valid = fwd_pending & (byte_head_frame | ~drain_q);
     assign fwd_frame = byte_head_frame;
     assign fwd_data = byte_head[7:0];
     assign fwd_crc_bad = byte_head[0];
@@ -388,7 +395,7 @@ module us_rx (
     assign forward_word = byte_take & (byte_head_frame | (read_byte_q == 3'd0));
     assign pop_marker = byte_take & byte_head_frame & ~queue_empty;
 
-    assign byte_take = fwd_valid & fwd_take;
+    assign byte_take = (fwd_valid & fwd_take) | drain_take;
     assign byte_write_next = byte_write_q + 8'(write_foreign);
     assign byte_read_ahead = byte_read_q + 8'd1;
     assign byte_read_next = byte_take ? byte_read_ahead : byte_read_q;
@@ -418,11 +425,71 @@ module us_rx (
         end
     end
 
+    // Drain foreign packets while the downstream link is closed
+    // A foreign packet routed while the link was open can still wait in the buffer when the link closes. It is read
+    // out here instead of forwarded, and answered with ERROR_RESP once its tail shows a good CRC, or dropped and
+    // counted on a bad one.
+    logic [5:0]  drain_index_q;
+    logic        drain_bad_q;
+    logic        drain_frame;
+    logic        drain_byte;
+    logic [2:0]  drain_length;
+    logic [2:0]  drain_words;
+    logic        drain_tail;
+    logic        drain_last;
+    logic        drain_bad;
+
+    assign drain_frame = fwd_pending & byte_head_frame & ~ds_open & ~drain_error_q;
+    assign drain_byte = fwd_pending & ~byte_head_frame & drain_q;
+    assign drain_take = drain_frame | drain_byte;
+
+    assign drain_length = drain_header_q[8:6];
+    assign drain_words = (drain_header_q[5:3] != CMD_WRITE) ? 3'd0 : (drain_length > 3'd4) ? 3'd4 : drain_length;
+    assign drain_tail = (drain_index_q[5:3] == drain_words + 3'd1);
+    assign drain_last = drain_byte & drain_tail & (drain_index_q[2:0] == 3'd7);
+    assign drain_bad = drain_bad_q | (drain_tail & drain_index_q[2] & fwd_crc_bad);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_q <= 1'b0;
+            drain_index_q <= 6'd0;
+            drain_bad_q <= 1'b0;
+            drain_error_q <= 1'b0;
+            drain_header_q <= 32'd0;
+        end else begin
+            if (drain_frame) begin
+                drain_q <= 1'b1;
+                drain_index_q <= 6'd1;
+                drain_bad_q <= 1'b0;
+                drain_header_q <= {24'd0, fwd_data};
+            end else if (byte_take && byte_head_frame) begin
+                drain_q <= 1'b0;
+            end else if (drain_byte) begin
+                drain_index_q <= drain_index_q + 6'd1;
+                drain_bad_q <= drain_bad;
+                if (drain_index_q[5:2] == 4'd0) begin
+                    drain_header_q[8 * drain_index_q[1:0] +: 8] <= fwd_data;
+                end
+                if (drain_last) begin
+                    drain_q <= 1'b0;
+                end
+            end
+
+            // Hold the ERROR_RESP until the merge takes it
+            if (drain_last && !drain_bad) begin
+                drain_error_q <= 1'b1;
+            end else if (drain_error_q && !err_busy) begin
+                drain_error_q <= 1'b0;
+            end
+        end
+    end
+
     // Serve the head of the queue
     assign head_ready[0] = head_local & ~queue_head.vault & req_ready[0];
     assign head_ready[1] = head_local & queue_head.vault & req_ready[1];
-    assign err_load = head_error & ~err_busy;
-    assign pop_request = (|head_ready) | err_load;
+    assign head_error_load = head_error & ~err_busy & ~drain_error_q;
+    assign err_load = head_error_load | (drain_error_q & ~err_busy);
+    assign pop_request = (|head_ready) | head_error_load;
 
     // Select fields by queue state alone, so that the vault's checks do not wait for the CRC compare
     assign req_valid[0] = head_ready[0] | (bypass_read & ~vault);
@@ -433,7 +500,9 @@ module us_rx (
     assign req_len = queue_empty ? length : queue_head.length;
     assign req_tag = queue_empty ? tag : queue_head.tag;
 
-    assign err_header = {35'd0, queue_head.tag, queue_head.address, queue_head.bank, queue_head.vault,
+    assign err_header = drain_error_q ?
+                        {35'd0, drain_header_q[28:9], 3'd0, CMD_ERROR_RESP, drain_header_q[2:0]} :
+                        {35'd0, queue_head.tag, queue_head.address, queue_head.bank, queue_head.vault,
                          3'd0, CMD_ERROR_RESP, queue_head.cube};
 
     // Store queue entries behind clock gates
@@ -639,22 +708,25 @@ module us_rx (
     assign limit = limit_q;
 
     // Count drops
-    logic        drop_event;
+    // A packet cut short, the packet that cut it and a drained packet can all be dropped in one cycle, so each
+    // counts.
+    logic [1:0]  drop_events;
+    logic [1:0]  drop_events_q;
+    logic [16:0] drops_sum;
 
-    assign drop_event = drop_count | drop_previous_count | first_drop_count;
-
-    logic        drop_event_q;
+    assign drop_events = 2'(drop_count | first_drop_count) + 2'(drop_previous_count) + 2'(drain_last & drain_bad);
+    assign drops_sum = {1'b0, drops} + 17'(drop_events_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drop_event_q <= 1'b0;
+            drop_events_q <= 2'd0;
             drops <= 16'd0;
         end else begin
-            drop_event_q <= drop_event;
+            drop_events_q <= drop_events;
             if (drops_clear) begin
                 drops <= 16'd0;
-            end else if (drop_event_q && drops != 16'hFFFF) begin
-                drops <= drops + 16'd1;
+            end else begin
+                drops <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
             end
         end
     end

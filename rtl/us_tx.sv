@@ -42,6 +42,7 @@ module us_tx (
         .stream_crc_bad (stream_crc_bad),
         .override_en (bist_mode),
         .override_data ({6'd0, bist_pass, bist_done}),
+        .stream_busy (),
         .tx_frame (tx_frame),
         .tx_data (tx_data)
     );

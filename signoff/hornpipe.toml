@@ -96,6 +96,12 @@ to = ["u_core.u_rst_core.stage1", "u_core.u_rst_core.stage2", "u_core.u_rst_ds.s
 reason = "the chip reset and the downstream link reset release through a reset synchronizer per domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_vault*.u_bank*.idle", "u_core.u_vault*.u_bank*.remaining", "u_core.u_vault*.u_bank*.sequence_write"]
+reason = "the chip reset reaches each bank sequencer's enables only as a synchronous reset from the core reset synchronizer, whose assertion is asynchronous, so the 1024x64 macro's enables fall at a clk_core edge and its address, which has no reset, never moves between edges; an enable that misses the reset at one edge stops the write in progress at the next"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ds_rx.hold_q"]
 reason = "the downstream holding register is copied into clk_core only on a change of its synchronized request toggle"

@@ -17,6 +17,8 @@ module sent_count_equiv (
 
     logic [11:0] credit_design;
     logic [11:0] credit_mutant;
+    logic        busy_design;
+    logic        busy_mutant;
     logic        frame_design;
     logic        frame_mutant;
     logic [7:0]  data_design;
@@ -26,6 +28,7 @@ module sent_count_equiv (
     link_tx u_design (
         .*,
         .credit_available (credit_design),
+        .stream_busy (busy_design),
         .tx_frame (frame_design),
         .tx_data (data_design)
     );
@@ -33,6 +36,7 @@ module sent_count_equiv (
     link_tx_mutant u_mutant (
         .*,
         .credit_available (credit_mutant),
+        .stream_busy (busy_mutant),
         .tx_frame (frame_mutant),
         .tx_data (data_mutant)
     );
@@ -54,6 +58,7 @@ module sent_count_equiv (
     always @* begin
         if (started) begin
             assert (credit_design == credit_mutant);
+            assert (busy_design == busy_mutant);
             assert (frame_design == frame_mutant);
             assert (data_design == data_mutant);
         end
@@ -77,6 +82,8 @@ module sent_count_equiv (
             assert (u_design.returned_latch_q == u_mutant.returned_latch_q);
             assert (u_design.fresh_q == u_mutant.fresh_q);
             assert (u_design.idle_count_q == u_mutant.idle_count_q);
+            assert (u_design.returned_seen_q == u_mutant.returned_seen_q);
+            assert (u_design.wait_count_q == u_mutant.wait_count_q);
             assert (u_design.start_count_q == u_mutant.start_count_q);
             assert (u_design.frame_q == u_mutant.frame_q);
             assert (u_design.data_q == u_mutant.data_q);

@@ -19,6 +19,8 @@ module size_start_equiv (
 
     logic [11:0] credit_design;
     logic [11:0] credit_mutant;
+    logic        busy_design;
+    logic        busy_mutant;
     logic        frame_design;
     logic        frame_mutant;
     logic [7:0]  data_design;
@@ -41,6 +43,7 @@ module size_start_equiv (
     link_tx u_design (
         .*,
         .credit_available (credit_design),
+        .stream_busy (busy_design),
         .tx_frame (frame_design),
         .tx_data (data_design)
     );
@@ -48,6 +51,7 @@ module size_start_equiv (
     link_tx_size_start u_mutant (
         .*,
         .credit_available (credit_mutant),
+        .stream_busy (busy_mutant),
         .tx_frame (frame_mutant),
         .tx_data (data_mutant)
     );
@@ -69,6 +73,7 @@ module size_start_equiv (
     always @* begin
         if (started) begin
             assert (credit_design == credit_mutant);
+            assert (busy_design == busy_mutant);
             assert (frame_design == frame_mutant);
             assert (data_design == data_mutant);
         end
@@ -91,6 +96,8 @@ module size_start_equiv (
             assert (u_design.returned_sent_q == u_mutant.returned_sent_q);
             assert (u_design.fresh_q == u_mutant.fresh_q);
             assert (u_design.idle_count_q == u_mutant.idle_count_q);
+            assert (u_design.returned_seen_q == u_mutant.returned_seen_q);
+            assert (u_design.wait_count_q == u_mutant.wait_count_q);
             assert (u_design.start_count_q == u_mutant.start_count_q);
             assert (u_design.frame_q == u_mutant.frame_q);
             assert (u_design.data_q == u_mutant.data_q);
@@ -100,6 +107,7 @@ module size_start_equiv (
                 assert (u_design.size_known_q == u_mutant.size_known_q);
             end else if (!u_mutant.size_known_q) begin
                 assert (u_design.idle_count_q == 8'd0);
+                assert (u_design.wait_count_q == 6'd0);
                 assert (u_design.start_count_q == 10'd0);
                 assert (u_design.answered_q == request_toggle);
             end
