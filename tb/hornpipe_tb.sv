@@ -2601,6 +2601,58 @@ module hornpipe_tb;
         end
     endtask
 
+    // A foreign READ waits for downstream credit behind the held neighbour, with local requests queued behind it.
+    // The downstream link is then reset and the neighbour never answers again, so the READ, whose CRC passed, must
+    // get ERROR_RESP and the local requests must go on.
+    task automatic foreign_read_over_hung_link();
+        packet_t read;
+        packet_t behind[$];
+        realtime reset_time;
+        progress("foreign READ waiting for credit over a downstream link reset, neighbour hung");
+        drain();
+
+        // Fill the neighbour, whose held writes are lost with it
+        block_forwarding(10'd880);
+        board.make_stale(1'b1);
+
+        // Queue the READ and four local requests
+        read = make_request(CMD_READ, 3'd4, 1'b0, 1'b1, 10'd896, 3'd2);
+        request_forwarded.delete(read.tag);
+        board.expect_request(read, EXPECT_ERROR);
+        u_host.port.tx_queue.push_back(read);
+        for (int n = 0; n < 4; n++) begin
+            behind.push_back(make_request(n % 2 ? CMD_WRITE : CMD_READ, CUBE, 1'(n >> 1), 1'(n), 10'(900 + 4 * n),
+                                          3'(n + 1)));
+            issue(behind[n]);
+        end
+        wait_sent(behind[3].tag);
+        cycles(40);
+        if (request_forwarded.exists(read.tag))
+            fail("the foreign READ left before the link reset, so the case went untested");
+
+        // Hang the neighbour and reset the link
+        u_neighbour.port.enabled = 1'b0;
+        u_neighbour.answers.delete();
+        reset_downstream_link();
+        reset_time = $realtime;
+        for (int i = 0; i < 1000 && board.pending() > 0; i++) cycles(1);
+        progress($sformatf("%0d of five requests answered %0.0f cycles after the link reset", 5 - board.pending(),
+                           in_cycles($realtime - reset_time)));
+        if (board.outstanding.exists(read.tag)) fail($sformatf("no ERROR_RESP for the waiting %s", describe(read)));
+        foreach (behind[n]) begin
+            if (board.outstanding.exists(behind[n].tag))
+                fail($sformatf("no response for %s queued behind it", describe(behind[n])));
+        end
+
+        // Bring the neighbour back
+        u_neighbour.hold = 1'b0;
+        u_neighbour.port.reset_end();
+        u_neighbour.port.enabled = 1'b1;
+        wait_up(1'b1, 1500);
+        drain();
+        board.clear_stale();
+    endtask
+
     task automatic test_resets();
         bit [15:0] value;
         int gaps[4] = '{-1, 6, 30, 70};
@@ -2694,6 +2746,8 @@ module hornpipe_tb;
             drain();
             board.clear_stale();
         end
+
+        foreign_read_over_hung_link();
 
         progress("SPI frames cut short at every bit");
         traffic_on = 1'b1;
