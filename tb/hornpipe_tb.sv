@@ -3471,6 +3471,47 @@ module hornpipe_tb;
         random_traffic(30, 1'b1, 10'd0, 32);
         drain();
         check_credits(1'b1);
+        scan_enable_in_func();
+    endtask
+
+    // Functional traffic with scan_en held high and then toggled at random, test_mode low all along
+    bit scan_toggling = 1'b0;
+
+    task automatic scan_enable_in_func();
+        int abandoned_up;
+        int abandoned_down;
+        drain();
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        abandoned_up = u_host.port.nulls_abandoned;
+        abandoned_down = u_neighbour.port.nulls_abandoned;
+
+        progress("local and foreign traffic with scan_en high and test_mode low");
+        @(negedge us_rx_clk);
+        scan_en = 1'b1;
+        random_traffic(30, 1'b1, 10'd0, 32);
+        drain();
+
+        // Change scan_en only while clk_core is low
+        progress("local and foreign traffic with scan_en toggled at random");
+        scan_toggling = 1'b1;
+        fork
+            while (scan_toggling) begin
+                @(negedge us_rx_clk);
+                scan_en = 1'($urandom_range(0, 1));
+            end
+        join_none
+        random_traffic(30, 1'b1, 10'd0, 32);
+        drain();
+        scan_toggling = 1'b0;
+        @(negedge us_rx_clk);
+        @(negedge us_rx_clk);
+        scan_en = 1'b0;
+
+        check_credits(1'b1);
+        expect_drops(REG_US_DROPS, 0, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after traffic with scan_en");
+        expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - abandoned_down,
+                     "DS_DROPS after traffic with scan_en");
     endtask
 
     // NULLs that the bench ends checked for a cause
