@@ -631,6 +631,34 @@ module hornpipe_tb;
         end
     end
 
+    // Requests leaving downstream whole, with a good CRC, by tag
+    bit ds_whole[bit [7:0]];
+    bit [7:0] ds_bytes[$];
+    int ds_beats = 0;
+    packet_t ds_packet;
+
+    always @(negedge ds_tx_clk) begin
+        if (ds_tx_frame === 1'b1) begin
+            ds_bytes.delete();
+            ds_beats = 8 * 2;
+        end
+        if (ds_beats > 0) begin
+            ds_bytes.push_back(ds_tx_data);
+            if (ds_bytes.size() == 8) begin
+                bit [63:0] header;
+                for (int i = 0; i < 8; i++) header[8*i +: 8] = ds_bytes[i];
+                ds_packet = parse_header(header);
+                ds_beats = length_valid(ds_packet.command, ds_packet.length) ? 8 * packet_words(ds_packet) : 0;
+            end
+            if (ds_bytes.size() == ds_beats) begin
+                bit [31:0] crc;
+                for (int i = 0; i < 4; i++) crc[8*i +: 8] = ds_bytes[ds_beats - 4 + i];
+                if (is_request(ds_packet.command) && crc == crc_of(ds_bytes[0:ds_beats - 5])) ds_whole[ds_packet.tag] = 1'b1;
+                ds_beats = 0;
+            end
+        end
+    end
+
     // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
     // through every byte slot.
     task automatic foreign_writes_through_full_buffer();
@@ -2103,6 +2131,71 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // The neighbour restarts its end, and a foreign request reaches us_rx_data offset cycles after the last beat of
+    // the neighbour's INIT request. The request may leave ahead of the chip's answer, where the neighbour in SYNC
+    // discards it, or after the answer on the new credit, but it must leave at the ds_tx pins whole.
+    task automatic foreign_after_neighbour_request(input int offset);
+        packet_t request;
+        realtime request_end;
+        int requests;
+        int answers;
+        string what;
+        drain();
+        while (u_neighbour.port.sending) cycles(1);
+        requests = u_neighbour.port.requests_sent;
+        reset_bench_end(1'b1);
+
+        // Wait for the end of the neighbour's request
+        for (int i = 0; i < 4000 && u_neighbour.port.requests_sent == requests; i++) #(1.0);
+        request_end = $realtime;
+        if (u_neighbour.port.requests_sent == requests) begin
+            fail("no INIT request from the neighbour after its reset");
+            return;
+        end
+
+        // Send the foreign request offset cycles later
+        answers = u_neighbour.port.far_answers;
+        cycles(offset);
+        request = make_request(offset % 2 ? CMD_WRITE : CMD_READ, 3'(3 + offset % 3), 1'(offset), 1'(offset >> 1),
+                               10'(500 + 4 * offset), 3'(1 + offset % 4));
+        ds_whole.delete(request.tag);
+        request_forwarded.delete(request.tag);
+        issue_uncertain(request);
+        wait_sent(request.tag);
+        what = $sformatf("%s %0.1f cycles after the neighbour's request", describe(request),
+                         in_cycles(u_host.port.sent_first[request.tag] - request_end));
+
+        // Wait for the departure and the chip's answer, then for the neighbour's answer if the request left after it
+        for (int i = 0; i < 800 && !ds_whole.exists(request.tag); i++) cycles(1);
+        for (int i = 0; i < 200 && u_neighbour.port.far_answers == answers; i++) cycles(1);
+        if (!ds_whole.exists(request.tag) || !request_forwarded.exists(request.tag)) begin
+            fail($sformatf("%s never left at ds_tx whole", what));
+        end else if (request_forwarded[request.tag] < u_neighbour.port.far_start) begin
+            progress($sformatf("%s left ahead of the chip's answer", what));
+        end else begin
+            for (int i = 0; i < 300 && board.outstanding.exists(request.tag); i++) cycles(1);
+            progress($sformatf("%s left after the chip's answer", what));
+        end
+        if (board.outstanding.exists(request.tag)) board.outstanding.delete(request.tag);
+    endtask
+
+    // Sweep foreign requests over the neighbour's INIT request at four phases of ds_rx_clk, a quarter cycle apart.
+    // The clock runs at the clk_core period in each sweep, so that the offsets keep their place against the request's
+    // crossing, which decides whether the chip sees the request before or after the forwarded packet's credit check.
+    task automatic foreign_requests_over_init();
+        progress("foreign requests 0 to 12 cycles after the neighbour's INIT request, at four ds_rx_clk phases");
+        for (int phase = 0; phase < 4; phase++) begin
+            if (phase > 0) begin
+                u_neighbour.half_period = period / 2.0 * 1.05;
+                cycles(5);
+            end
+            u_neighbour.half_period = period / 2.0;
+            for (int offset = 0; offset <= 12; offset++) foreign_after_neighbour_request(offset);
+        end
+        u_neighbour.half_period = period / 2.0 * 1.0003;
+        wait_up(1'b1);
+    endtask
+
     // Last chip of a chain, then a neighbour that starts late
     task automatic test_chain_end();
         packet_t request;
@@ -2142,6 +2235,7 @@ module hornpipe_tb;
         progress($sformatf("%0d NULLs on the idle downstream link", u_neighbour.port.nulls_received - nulls));
         if (u_neighbour.port.nulls_received - nulls > 2)
             fail("NULLs sent downstream with no change in the returned count");
+        foreign_requests_over_init();
         random_traffic(80, 1'b1, 10'd0, 32);
         drain();
         check_credits(1'b1);
