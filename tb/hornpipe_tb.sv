@@ -575,6 +575,7 @@ module hornpipe_tb;
         if (passthrough_null_cases == 0) fail("no pass-through beat met a NULL in flight");
         if (read_null_latency_max > plain_read) fail("a NULL in flight delayed a read response");
         if (passthrough_null_latency_max > plain_passthrough) fail("a NULL in flight delayed a pass-through beat");
+        nulls_after_lone_requests();
         check_credits(1'b1);
         $display("FIGURE passthrough_latency_cycles %0.1f", passthrough_latency_max);
         $display("FIGURE read_latency_cycles %0.1f", read_latency_max);
@@ -658,6 +659,111 @@ module hornpipe_tb;
             end
         end
     end
+
+    // NULL starts at both transmit pins while watched
+    bit watch_nulls = 1'b0;
+    realtime us_null_starts[$];
+    realtime ds_null_starts[$];
+
+    always @(negedge us_tx_clk) begin
+        if (watch_nulls && us_tx_frame === 1'b1 && us_tx_data[5:3] == CMD_NULL) us_null_starts.push_back($realtime);
+    end
+
+    always @(negedge ds_tx_clk) begin
+        if (watch_nulls && ds_tx_frame === 1'b1 && ds_tx_data[5:3] == CMD_NULL) ds_null_starts.push_back($realtime);
+    end
+
+    // Returned words wait this long before a NULL may carry them
+    localparam int RETURNED_WAIT = 32;
+
+    // Cycles from a beat to the first NULL start after it, or -1 with none
+    function automatic realtime first_null_after(input realtime starts[$], input realtime beat);
+        foreach (starts[i]) if (starts[i] > beat) return in_cycles(starts[i] - beat);
+        return -1.0;
+    endfunction
+
+    // Fail a NULL that starts within the wait after the last beat of the packet whose words it returns
+    task automatic expect_no_early_null(input bit downstream, input realtime last_beat, input string what);
+        realtime starts[$];
+        string side;
+        starts = downstream ? ds_null_starts : us_null_starts;
+        side = downstream ? "downstream" : "upstream";
+        foreach (starts[i]) begin
+            if (starts[i] > last_beat && in_cycles(starts[i] - last_beat) < RETURNED_WAIT)
+                fail($sformatf("%s: %s NULL starts %0.1f cycles after the last beat, before its returned count has waited %0d",
+                               what, side, in_cycles(starts[i] - last_beat), RETURNED_WAIT));
+        end
+    endtask
+
+    // A lone request on idle links frees its words in the chip. A local READ's response must carry them in its tail,
+    // with no NULL started ahead of it. A foreign READ's words and the FIFO words of its response come back in NULLs
+    // that wait until the count has been still for 32 cycles.
+    task automatic nulls_after_lone_requests();
+        packet_t request;
+        realtime last_beat;
+        bit [7:0] tag;
+        progress("NULLs after a lone request on idle links");
+        drain();
+        watch_nulls = 1'b1;
+
+        // Send local READs of each length
+        for (int n = 0; n < 4; n++) begin
+            string what;
+            int credits;
+            what = $sformatf("lone %0d-word local READ", n + 1);
+            cycles(100);
+            us_null_starts.delete();
+            request = make_request(CMD_READ, CUBE, 1'(n >> 1), 1'(n), 10'(300 + 8 * n), 3'(n + 1));
+            issue(request);
+            wait_answered(request.tag);
+            last_beat = u_host.port.sent_last[request.tag];
+            credits = u_host.port.available();
+            cycles(RETURNED_WAIT + 8);
+            progress($sformatf("%s: %0d NULLs started upstream, host holds %0d credits after the response", what,
+                               us_null_starts.size(), credits));
+            expect_no_early_null(1'b0, last_beat, what);
+            if (credits != US_BUFFER_WORDS)
+                fail($sformatf("%s: the response's tail left the host %0d credits, expected %0d", what, credits,
+                               US_BUFFER_WORDS));
+        end
+
+        // Send a foreign READ whose answer the neighbour holds
+        cycles(100);
+        us_null_starts.delete();
+        ds_null_starts.delete();
+        u_neighbour.hold_answers = 1'b1;
+        request = make_request(CMD_READ, 3'd4, 1'b1, 1'b0, 10'd340, 3'd2);
+        issue(request);
+        wait_sent(request.tag);
+        last_beat = u_host.port.sent_last[request.tag];
+        for (int i = 0; i < 200 && u_host.port.available() != US_BUFFER_WORDS; i++) cycles(1);
+        progress($sformatf("lone foreign READ: first upstream NULL %0.1f cycles after its last beat",
+                           first_null_after(us_null_starts, last_beat)));
+        expect_no_early_null(1'b0, last_beat, "lone foreign READ");
+        if (u_host.port.available() != US_BUFFER_WORDS) fail("lone foreign READ: its words never came back to the host");
+
+        // Release its answer alone on the downstream link
+        cycles(60);
+        tag = request.tag;
+        u_neighbour.port.sent_last.delete(tag);
+        u_neighbour.release_count = 1;
+        for (int i = 0; i < 4000 && !u_neighbour.port.sent_last.exists(tag); i++) #(1.0);
+        if (!u_neighbour.port.sent_last.exists(tag)) begin
+            fail("the neighbour never sent the held answer");
+        end else begin
+            last_beat = u_neighbour.port.sent_last[tag];
+            wait_answered(tag);
+            for (int i = 0; i < 200 && u_neighbour.port.available() != DS_BUFFER_WORDS; i++) cycles(1);
+            progress($sformatf("answer from downstream: first downstream NULL %0.1f cycles after its last beat",
+                               first_null_after(ds_null_starts, last_beat)));
+            expect_no_early_null(1'b1, last_beat, "answer from downstream");
+            if (u_neighbour.port.available() != DS_BUFFER_WORDS)
+                fail("answer from downstream: its words never came back to the neighbour");
+        end
+        u_neighbour.hold_answers = 1'b0;
+        watch_nulls = 1'b0;
+        drain();
+    endtask
 
     // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
     // through every byte slot.
@@ -1804,8 +1910,10 @@ module hornpipe_tb;
         expect_drops(REG_DS_DROPS, 2, u_neighbour.port.nulls_abandoned - abandoned, "misread NULL and overrun downstream");
     endtask
 
-    // Downstream NULL after a response, over the idle time
-    localparam int NULL_AFTER_RESPONSE_LIMIT = 32;
+    // Downstream NULL after a response, over the idle time. The response's three words leave the FIFO as it goes
+    // upstream, and the NULL that returns them waits until the count has been still for 32 cycles, so the limit
+    // allows the response's 24 beats, the wait and 8 cycles for the crossing and the merge.
+    localparam int NULL_AFTER_RESPONSE_LIMIT = 3 * 8 + 32 + 8;
 
     task automatic null_after_long_idle();
         int targets[$];
