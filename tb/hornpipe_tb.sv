@@ -1320,6 +1320,67 @@ module hornpipe_tb;
         end
     endtask
 
+    // Byte of a packet at one beat, within its header and data
+    function automatic bit [7:0] beat_byte(packet_t packet, int beat);
+        bit [63:0] word;
+        word = beat < 8 ? header_word(packet) : packet.data[beat / 8 - 1];
+        return word[8 * (beat % 8) +: 8];
+    endfunction
+
+    // A second frame beat that starts a packet with the given first byte
+    function automatic packet_t cut_by(packet_t packet, int beat, bit [7:0] first_byte);
+        packet.extra_frame_beat = beat;
+        packet.flip_beat = beat;
+        packet.flip_mask = beat_byte(packet, beat) ^ first_byte;
+        return packet;
+    endfunction
+
+    // A packet cut short by the frame beat of a packet that is itself dropped at once makes two drops in one cycle.
+    // The bench ends hold their NULLs, so that no NULL cut short adds to the counts.
+    task automatic drops_in_one_cycle();
+        int beats[8] = '{1, 5, 8, 14, 21, 27, 34, 39};
+        bit [7:0] upstream_heads[4] = '{{2'b00, CMD_RESERVED, CUBE}, {2'b01, CMD_READ_RESP, 3'd3},
+                                        {2'b00, CMD_WRITE_RESP, CUBE}, {2'b00, CMD_ERROR_RESP, 3'd5}};
+        bit [7:0] downstream_heads[2] = '{{2'b01, CMD_READ, 3'd3}, {2'b10, CMD_WRITE, CUBE}};
+        int pairs;
+        progress("local WRITEs cut short by a packet of command 7 or a response, two drops each");
+        drain();
+        while (u_host.port.sending || u_neighbour.port.sending) cycles(1);
+        u_host.port.hold_null = 1'b1;
+        u_neighbour.port.hold_null = 1'b1;
+        write_register(REG_US_DROPS, 16'd0);
+        pairs = 0;
+        foreach (beats[i]) begin
+            issue_bad(cut_by(make_request(CMD_WRITE, CUBE, 1'(i), 1'(i >> 1), 10'(40 + 4 * i), 3'd4), beats[i],
+                             upstream_heads[i % 4]));
+            issue(random_request(1'b0, 10'd0, 16));
+            pairs++;
+        end
+        drain();
+        cycles(40);
+        expect_drops(REG_US_DROPS, 2 * pairs, 0, "WRITEs cut short by packets dropped on their first beat");
+
+        // Store words that hold a request's first byte at the cut beat, then read them back cut there
+        progress("READ_RESPs cut short by a request, two drops each");
+        write_register(REG_DS_DROPS, 16'd0);
+        pairs = 0;
+        for (int i = 2; i < 8; i++) begin
+            packet_t write;
+            write = make_request(CMD_WRITE, 3'(3 + i % 3), 1'(i), 1'(i >> 1), 10'(80 + 4 * i), 3'd4);
+            write.data[beats[i] / 8 - 1][8 * (beats[i] % 8) +: 8] = downstream_heads[i % 2];
+            issue(write);
+            drain();
+            u_neighbour.frame_beats.push_back(beats[i]);
+            issue(make_request(CMD_READ, write.cube, write.vault, write.bank, write.address, 3'd4));
+            drain();
+            pairs++;
+        end
+        cycles(40);
+        expect_drops(REG_DS_DROPS, 2 * pairs, 0, "READ_RESPs cut short by requests");
+        u_host.port.hold_null = 1'b0;
+        u_neighbour.port.hold_null = 1'b0;
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -1442,6 +1503,8 @@ module hornpipe_tb;
         read_register(REG_DS_DROPS, count);
         if (count < 1) fail("a response with a second frame beat was not counted as dropped");
         write_register(REG_DS_DROPS, 16'd0);
+
+        drops_in_one_cycle();
 
         progress("responses with a good CRC and a length outside the command's range");
         abandoned = u_neighbour.port.nulls_abandoned;
