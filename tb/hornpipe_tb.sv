@@ -575,6 +575,7 @@ module hornpipe_tb;
         if (passthrough_null_cases == 0) fail("no pass-through beat met a NULL in flight");
         if (read_null_latency_max > plain_read) fail("a NULL in flight delayed a read response");
         if (passthrough_null_latency_max > plain_passthrough) fail("a NULL in flight delayed a pass-through beat");
+        nulls_after_lone_requests();
         check_credits(1'b1);
         $display("FIGURE passthrough_latency_cycles %0.1f", passthrough_latency_max);
         $display("FIGURE read_latency_cycles %0.1f", read_latency_max);
@@ -630,6 +631,139 @@ module hornpipe_tb;
             end
         end
     end
+
+    // Requests leaving downstream whole, with a good CRC, by tag
+    bit ds_whole[bit [7:0]];
+    bit [7:0] ds_bytes[$];
+    int ds_beats = 0;
+    packet_t ds_packet;
+
+    always @(negedge ds_tx_clk) begin
+        if (ds_tx_frame === 1'b1) begin
+            ds_bytes.delete();
+            ds_beats = 8 * 2;
+        end
+        if (ds_beats > 0) begin
+            ds_bytes.push_back(ds_tx_data);
+            if (ds_bytes.size() == 8) begin
+                bit [63:0] header;
+                for (int i = 0; i < 8; i++) header[8*i +: 8] = ds_bytes[i];
+                ds_packet = parse_header(header);
+                ds_beats = length_valid(ds_packet.command, ds_packet.length) ? 8 * packet_words(ds_packet) : 0;
+            end
+            if (ds_bytes.size() == ds_beats) begin
+                bit [31:0] crc;
+                for (int i = 0; i < 4; i++) crc[8*i +: 8] = ds_bytes[ds_beats - 4 + i];
+                if (is_request(ds_packet.command) && crc == crc_of(ds_bytes[0:ds_beats - 5])) ds_whole[ds_packet.tag] = 1'b1;
+                ds_beats = 0;
+            end
+        end
+    end
+
+    // NULL starts at both transmit pins while watched
+    bit watch_nulls = 1'b0;
+    realtime us_null_starts[$];
+    realtime ds_null_starts[$];
+
+    always @(negedge us_tx_clk) begin
+        if (watch_nulls && us_tx_frame === 1'b1 && us_tx_data[5:3] == CMD_NULL) us_null_starts.push_back($realtime);
+    end
+
+    always @(negedge ds_tx_clk) begin
+        if (watch_nulls && ds_tx_frame === 1'b1 && ds_tx_data[5:3] == CMD_NULL) ds_null_starts.push_back($realtime);
+    end
+
+    // Returned words wait this long before a NULL may carry them
+    localparam int RETURNED_WAIT = 32;
+
+    // Cycles from a beat to the first NULL start after it, or -1 with none
+    function automatic realtime first_null_after(input realtime starts[$], input realtime beat);
+        foreach (starts[i]) if (starts[i] > beat) return in_cycles(starts[i] - beat);
+        return -1.0;
+    endfunction
+
+    // Fail a NULL that starts within the wait after the last beat of the packet whose words it returns
+    task automatic expect_no_early_null(input bit downstream, input realtime last_beat, input string what);
+        realtime starts[$];
+        string side;
+        starts = downstream ? ds_null_starts : us_null_starts;
+        side = downstream ? "downstream" : "upstream";
+        foreach (starts[i]) begin
+            if (starts[i] > last_beat && in_cycles(starts[i] - last_beat) < RETURNED_WAIT)
+                fail($sformatf("%s: %s NULL starts %0.1f cycles after the last beat, before its returned count has waited %0d",
+                               what, side, in_cycles(starts[i] - last_beat), RETURNED_WAIT));
+        end
+    endtask
+
+    // A lone request on idle links frees its words in the chip. A local READ's response must carry them in its tail,
+    // with no NULL started ahead of it. A foreign READ's words and the FIFO words of its response come back in NULLs
+    // that wait until the count has been still for 32 cycles.
+    task automatic nulls_after_lone_requests();
+        packet_t request;
+        realtime last_beat;
+        bit [7:0] tag;
+        progress("NULLs after a lone request on idle links");
+        drain();
+        watch_nulls = 1'b1;
+
+        // Send local READs of each length
+        for (int n = 0; n < 4; n++) begin
+            string what;
+            int credits;
+            what = $sformatf("lone %0d-word local READ", n + 1);
+            cycles(100);
+            us_null_starts.delete();
+            request = make_request(CMD_READ, CUBE, 1'(n >> 1), 1'(n), 10'(300 + 8 * n), 3'(n + 1));
+            issue(request);
+            wait_answered(request.tag);
+            last_beat = u_host.port.sent_last[request.tag];
+            credits = u_host.port.available();
+            cycles(RETURNED_WAIT + 8);
+            progress($sformatf("%s: %0d NULLs started upstream, host holds %0d credits after the response", what,
+                               us_null_starts.size(), credits));
+            expect_no_early_null(1'b0, last_beat, what);
+            if (credits != US_BUFFER_WORDS)
+                fail($sformatf("%s: the response's tail left the host %0d credits, expected %0d", what, credits,
+                               US_BUFFER_WORDS));
+        end
+
+        // Send a foreign READ whose answer the neighbour holds
+        cycles(100);
+        us_null_starts.delete();
+        ds_null_starts.delete();
+        u_neighbour.hold_answers = 1'b1;
+        request = make_request(CMD_READ, 3'd4, 1'b1, 1'b0, 10'd340, 3'd2);
+        issue(request);
+        wait_sent(request.tag);
+        last_beat = u_host.port.sent_last[request.tag];
+        for (int i = 0; i < 200 && u_host.port.available() != US_BUFFER_WORDS; i++) cycles(1);
+        progress($sformatf("lone foreign READ: first upstream NULL %0.1f cycles after its last beat",
+                           first_null_after(us_null_starts, last_beat)));
+        expect_no_early_null(1'b0, last_beat, "lone foreign READ");
+        if (u_host.port.available() != US_BUFFER_WORDS) fail("lone foreign READ: its words never came back to the host");
+
+        // Release its answer alone on the downstream link
+        cycles(60);
+        tag = request.tag;
+        u_neighbour.port.sent_last.delete(tag);
+        u_neighbour.release_count = 1;
+        for (int i = 0; i < 4000 && !u_neighbour.port.sent_last.exists(tag); i++) #(1.0);
+        if (!u_neighbour.port.sent_last.exists(tag)) begin
+            fail("the neighbour never sent the held answer");
+        end else begin
+            last_beat = u_neighbour.port.sent_last[tag];
+            wait_answered(tag);
+            for (int i = 0; i < 200 && u_neighbour.port.available() != DS_BUFFER_WORDS; i++) cycles(1);
+            progress($sformatf("answer from downstream: first downstream NULL %0.1f cycles after its last beat",
+                               first_null_after(ds_null_starts, last_beat)));
+            expect_no_early_null(1'b1, last_beat, "answer from downstream");
+            if (u_neighbour.port.available() != DS_BUFFER_WORDS)
+                fail("answer from downstream: its words never came back to the neighbour");
+        end
+        u_neighbour.hold_answers = 1'b0;
+        watch_nulls = 1'b0;
+        drain();
+    endtask
 
     // Foreign writes that wait whole in the upstream buffer, read back. Eight 6-word writes in a row carry data
     // through every byte slot.
@@ -1186,6 +1320,67 @@ module hornpipe_tb;
         end
     endtask
 
+    // Byte of a packet at one beat, within its header and data
+    function automatic bit [7:0] beat_byte(packet_t packet, int beat);
+        bit [63:0] word;
+        word = beat < 8 ? header_word(packet) : packet.data[beat / 8 - 1];
+        return word[8 * (beat % 8) +: 8];
+    endfunction
+
+    // A second frame beat that starts a packet with the given first byte
+    function automatic packet_t cut_by(packet_t packet, int beat, bit [7:0] first_byte);
+        packet.extra_frame_beat = beat;
+        packet.flip_beat = beat;
+        packet.flip_mask = beat_byte(packet, beat) ^ first_byte;
+        return packet;
+    endfunction
+
+    // A packet cut short by the frame beat of a packet that is itself dropped at once makes two drops in one cycle.
+    // The bench ends hold their NULLs, so that no NULL cut short adds to the counts.
+    task automatic drops_in_one_cycle();
+        int beats[8] = '{1, 5, 8, 14, 21, 27, 34, 39};
+        bit [7:0] upstream_heads[4] = '{{2'b00, CMD_RESERVED, CUBE}, {2'b01, CMD_READ_RESP, 3'd3},
+                                        {2'b00, CMD_WRITE_RESP, CUBE}, {2'b00, CMD_ERROR_RESP, 3'd5}};
+        bit [7:0] downstream_heads[2] = '{{2'b01, CMD_READ, 3'd3}, {2'b10, CMD_WRITE, CUBE}};
+        int pairs;
+        progress("local WRITEs cut short by a packet of command 7 or a response, two drops each");
+        drain();
+        while (u_host.port.sending || u_neighbour.port.sending) cycles(1);
+        u_host.port.hold_null = 1'b1;
+        u_neighbour.port.hold_null = 1'b1;
+        write_register(REG_US_DROPS, 16'd0);
+        pairs = 0;
+        foreach (beats[i]) begin
+            issue_bad(cut_by(make_request(CMD_WRITE, CUBE, 1'(i), 1'(i >> 1), 10'(40 + 4 * i), 3'd4), beats[i],
+                             upstream_heads[i % 4]));
+            issue(random_request(1'b0, 10'd0, 16));
+            pairs++;
+        end
+        drain();
+        cycles(40);
+        expect_drops(REG_US_DROPS, 2 * pairs, 0, "WRITEs cut short by packets dropped on their first beat");
+
+        // Store words that hold a request's first byte at the cut beat, then read them back cut there
+        progress("READ_RESPs cut short by a request, two drops each");
+        write_register(REG_DS_DROPS, 16'd0);
+        pairs = 0;
+        for (int i = 2; i < 8; i++) begin
+            packet_t write;
+            write = make_request(CMD_WRITE, 3'(3 + i % 3), 1'(i), 1'(i >> 1), 10'(80 + 4 * i), 3'd4);
+            write.data[beats[i] / 8 - 1][8 * (beats[i] % 8) +: 8] = downstream_heads[i % 2];
+            issue(write);
+            drain();
+            u_neighbour.frame_beats.push_back(beats[i]);
+            issue(make_request(CMD_READ, write.cube, write.vault, write.bank, write.address, 3'd4));
+            drain();
+            pairs++;
+        end
+        cycles(40);
+        expect_drops(REG_DS_DROPS, 2 * pairs, 0, "READ_RESPs cut short by requests");
+        u_host.port.hold_null = 1'b0;
+        u_neighbour.port.hold_null = 1'b0;
+    endtask
+
     // Corrupted packets on both receivers
     task automatic test_errors();
         int injected;
@@ -1308,6 +1503,8 @@ module hornpipe_tb;
         read_register(REG_DS_DROPS, count);
         if (count < 1) fail("a response with a second frame beat was not counted as dropped");
         write_register(REG_DS_DROPS, 16'd0);
+
+        drops_in_one_cycle();
 
         progress("responses with a good CRC and a length outside the command's range");
         abandoned = u_neighbour.port.nulls_abandoned;
@@ -1776,8 +1973,10 @@ module hornpipe_tb;
         expect_drops(REG_DS_DROPS, 2, u_neighbour.port.nulls_abandoned - abandoned, "misread NULL and overrun downstream");
     endtask
 
-    // Downstream NULL after a response, over the idle time
-    localparam int NULL_AFTER_RESPONSE_LIMIT = 32;
+    // Downstream NULL after a response, over the idle time. The response's three words leave the FIFO as it goes
+    // upstream, and the NULL that returns them waits until the count has been still for 32 cycles, so the limit
+    // allows the response's 24 beats, the wait and 8 cycles for the crossing and the merge.
+    localparam int NULL_AFTER_RESPONSE_LIMIT = 3 * 8 + 32 + 8;
 
     task automatic null_after_long_idle();
         int targets[$];
@@ -2103,6 +2302,71 @@ module hornpipe_tb;
         check_credits(1'b1);
     endtask
 
+    // The neighbour restarts its end, and a foreign request reaches us_rx_data offset cycles after the last beat of
+    // the neighbour's INIT request. The request may leave ahead of the chip's answer, where the neighbour in SYNC
+    // discards it, or after the answer on the new credit, but it must leave at the ds_tx pins whole.
+    task automatic foreign_after_neighbour_request(input int offset);
+        packet_t request;
+        realtime request_end;
+        int requests;
+        int answers;
+        string what;
+        drain();
+        while (u_neighbour.port.sending) cycles(1);
+        requests = u_neighbour.port.requests_sent;
+        reset_bench_end(1'b1);
+
+        // Wait for the end of the neighbour's request
+        for (int i = 0; i < 4000 && u_neighbour.port.requests_sent == requests; i++) #(1.0);
+        request_end = $realtime;
+        if (u_neighbour.port.requests_sent == requests) begin
+            fail("no INIT request from the neighbour after its reset");
+            return;
+        end
+
+        // Send the foreign request offset cycles later
+        answers = u_neighbour.port.far_answers;
+        cycles(offset);
+        request = make_request(offset % 2 ? CMD_WRITE : CMD_READ, 3'(3 + offset % 3), 1'(offset), 1'(offset >> 1),
+                               10'(500 + 4 * offset), 3'(1 + offset % 4));
+        ds_whole.delete(request.tag);
+        request_forwarded.delete(request.tag);
+        issue_uncertain(request);
+        wait_sent(request.tag);
+        what = $sformatf("%s %0.1f cycles after the neighbour's request", describe(request),
+                         in_cycles(u_host.port.sent_first[request.tag] - request_end));
+
+        // Wait for the departure and the chip's answer, then for the neighbour's answer if the request left after it
+        for (int i = 0; i < 800 && !ds_whole.exists(request.tag); i++) cycles(1);
+        for (int i = 0; i < 200 && u_neighbour.port.far_answers == answers; i++) cycles(1);
+        if (!ds_whole.exists(request.tag) || !request_forwarded.exists(request.tag)) begin
+            fail($sformatf("%s never left at ds_tx whole", what));
+        end else if (request_forwarded[request.tag] < u_neighbour.port.far_start) begin
+            progress($sformatf("%s left ahead of the chip's answer", what));
+        end else begin
+            for (int i = 0; i < 300 && board.outstanding.exists(request.tag); i++) cycles(1);
+            progress($sformatf("%s left after the chip's answer", what));
+        end
+        if (board.outstanding.exists(request.tag)) board.outstanding.delete(request.tag);
+    endtask
+
+    // Sweep foreign requests over the neighbour's INIT request at four phases of ds_rx_clk, a quarter cycle apart.
+    // The clock runs at the clk_core period in each sweep, so that the offsets keep their place against the request's
+    // crossing, which decides whether the chip sees the request before or after the forwarded packet's credit check.
+    task automatic foreign_requests_over_init();
+        progress("foreign requests 0 to 12 cycles after the neighbour's INIT request, at four ds_rx_clk phases");
+        for (int phase = 0; phase < 4; phase++) begin
+            if (phase > 0) begin
+                u_neighbour.half_period = period / 2.0 * 1.05;
+                cycles(5);
+            end
+            u_neighbour.half_period = period / 2.0;
+            for (int offset = 0; offset <= 12; offset++) foreign_after_neighbour_request(offset);
+        end
+        u_neighbour.half_period = period / 2.0 * 1.0003;
+        wait_up(1'b1);
+    endtask
+
     // Last chip of a chain, then a neighbour that starts late
     task automatic test_chain_end();
         packet_t request;
@@ -2142,6 +2406,7 @@ module hornpipe_tb;
         progress($sformatf("%0d NULLs on the idle downstream link", u_neighbour.port.nulls_received - nulls));
         if (u_neighbour.port.nulls_received - nulls > 2)
             fail("NULLs sent downstream with no change in the returned count");
+        foreign_requests_over_init();
         random_traffic(80, 1'b1, 10'd0, 32);
         drain();
         check_credits(1'b1);
@@ -2601,6 +2866,58 @@ module hornpipe_tb;
         end
     endtask
 
+    // A foreign READ waits for downstream credit behind the held neighbour, with local requests queued behind it.
+    // The downstream link is then reset and the neighbour never answers again, so the READ, whose CRC passed, must
+    // get ERROR_RESP and the local requests must go on.
+    task automatic foreign_read_over_hung_link();
+        packet_t read;
+        packet_t behind[$];
+        realtime reset_time;
+        progress("foreign READ waiting for credit over a downstream link reset, neighbour hung");
+        drain();
+
+        // Fill the neighbour, whose held writes are lost with it
+        block_forwarding(10'd880);
+        board.make_stale(1'b1);
+
+        // Queue the READ and four local requests
+        read = make_request(CMD_READ, 3'd4, 1'b0, 1'b1, 10'd896, 3'd2);
+        request_forwarded.delete(read.tag);
+        board.expect_request(read, EXPECT_ERROR);
+        u_host.port.tx_queue.push_back(read);
+        for (int n = 0; n < 4; n++) begin
+            behind.push_back(make_request(n % 2 ? CMD_WRITE : CMD_READ, CUBE, 1'(n >> 1), 1'(n), 10'(900 + 4 * n),
+                                          3'(n + 1)));
+            issue(behind[n]);
+        end
+        wait_sent(behind[3].tag);
+        cycles(40);
+        if (request_forwarded.exists(read.tag))
+            fail("the foreign READ left before the link reset, so the case went untested");
+
+        // Hang the neighbour and reset the link
+        u_neighbour.port.enabled = 1'b0;
+        u_neighbour.answers.delete();
+        reset_downstream_link();
+        reset_time = $realtime;
+        for (int i = 0; i < 1000 && board.pending() > 0; i++) cycles(1);
+        progress($sformatf("%0d of five requests answered %0.0f cycles after the link reset", 5 - board.pending(),
+                           in_cycles($realtime - reset_time)));
+        if (board.outstanding.exists(read.tag)) fail($sformatf("no ERROR_RESP for the waiting %s", describe(read)));
+        foreach (behind[n]) begin
+            if (board.outstanding.exists(behind[n].tag))
+                fail($sformatf("no response for %s queued behind it", describe(behind[n])));
+        end
+
+        // Bring the neighbour back
+        u_neighbour.hold = 1'b0;
+        u_neighbour.port.reset_end();
+        u_neighbour.port.enabled = 1'b1;
+        wait_up(1'b1, 1500);
+        drain();
+        board.clear_stale();
+    endtask
+
     task automatic test_resets();
         bit [15:0] value;
         int gaps[4] = '{-1, 6, 30, 70};
@@ -2694,6 +3011,8 @@ module hornpipe_tb;
             drain();
             board.clear_stale();
         end
+
+        foreign_read_over_hung_link();
 
         progress("SPI frames cut short at every bit");
         traffic_on = 1'b1;
@@ -3417,6 +3736,47 @@ module hornpipe_tb;
         random_traffic(30, 1'b1, 10'd0, 32);
         drain();
         check_credits(1'b1);
+        scan_enable_in_func();
+    endtask
+
+    // Functional traffic with scan_en held high and then toggled at random, test_mode low all along
+    bit scan_toggling = 1'b0;
+
+    task automatic scan_enable_in_func();
+        int abandoned_up;
+        int abandoned_down;
+        drain();
+        write_register(REG_US_DROPS, 16'd0);
+        write_register(REG_DS_DROPS, 16'd0);
+        abandoned_up = u_host.port.nulls_abandoned;
+        abandoned_down = u_neighbour.port.nulls_abandoned;
+
+        progress("local and foreign traffic with scan_en high and test_mode low");
+        @(negedge us_rx_clk);
+        scan_en = 1'b1;
+        random_traffic(30, 1'b1, 10'd0, 32);
+        drain();
+
+        // Change scan_en only while clk_core is low
+        progress("local and foreign traffic with scan_en toggled at random");
+        scan_toggling = 1'b1;
+        fork
+            while (scan_toggling) begin
+                @(negedge us_rx_clk);
+                scan_en = 1'($urandom_range(0, 1));
+            end
+        join_none
+        random_traffic(30, 1'b1, 10'd0, 32);
+        drain();
+        scan_toggling = 1'b0;
+        @(negedge us_rx_clk);
+        @(negedge us_rx_clk);
+        scan_en = 1'b0;
+
+        check_credits(1'b1);
+        expect_drops(REG_US_DROPS, 0, u_host.port.nulls_abandoned - abandoned_up, "US_DROPS after traffic with scan_en");
+        expect_drops(REG_DS_DROPS, 0, u_neighbour.port.nulls_abandoned - abandoned_down,
+                     "DS_DROPS after traffic with scan_en");
     endtask
 
     // NULLs that the bench ends checked for a cause
