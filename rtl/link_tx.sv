@@ -109,7 +109,8 @@ module link_tx (
     );
 
     // Decide what leaves next
-    assign null_due = ((returned != returned_sent_q || fresh_q) && wait_count_q == 6'd32) || (start_count_q == 10'h3FF);
+    assign null_due = ((returned != returned_sent_q || fresh_q) && returned == returned_seen_q &&
+                       wait_count_q == 6'd32) || (start_count_q == 10'h3FF);
 
     // Start every packet that the source offers. A source offers one only on credit, which was zero while an answer
     // was due or the link was down, and the answer waits behind it, since the credit was given a cycle earlier.
