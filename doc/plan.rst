@@ -561,4 +561,21 @@ Commit     Change                                                      Reason
            the link up (the drop itself is unchanged)                  the INIT answer cuts short in SYNC was
                                                                        counted, where the interface (Link start)
                                                                        drops packets in SYNC without counting them
+5794261    ``us_rx`` drains a foreign packet that waits for credit     a foreign request waiting for credit at a
+           while the downstream link is closed and answers it with     downstream link reset blocked the request
+           ERROR_RESP, and the downstream link reset waits for a       queue for ever (bench case
+           forwarded packet in progress                                ``foreign_read_over_hung_link``)
+5794261    ``scan_en`` passes an AND with ``test_mode``                scan_en high in func corrupted traffic (bench
+           (``scan_enable_gate``)                                      case ``scan_enable_in_func``)
+5794261    The bank sequencer's enables reset synchronously and its    a reset tree with skew could move a bank write
+           address has no reset                                        to another word (``tests/run_bank_reset.sh``)
+5794261    ``link_tx`` starts every packet that its source offers      a foreign request given credit in the cycle
+                                                                       before the neighbour's INIT request reached
+                                                                       ``ds_tx`` was lost (bench case
+                                                                       ``foreign_requests_over_init``)
+5794261,   ``link_tx`` counts the 32-cycle NULL wait from the last     a lone READ started a NULL just before its
+f85cc59    change of ``returned``                                      response (bench case
+                                                                       ``nulls_after_lone_requests``)
+5794261    ``us_rx`` and ``ds_rx`` count two drops in one cycle as     a packet cut short by a dropped packet counted
+           two                                                         once (bench case ``drops_in_one_cycle``)
 =========  ==========================================================  =============================================
