@@ -467,9 +467,12 @@ module us_rx (
             end else if (drain_byte) begin
                 drain_index_q <= drain_index_q + 6'd1;
                 drain_bad_q <= drain_bad;
-                if (drain_index_q[5:2] == 4'd0) begin
-                    drain_header_q[8 * drain_index_q[1:0] +: 8] <= fwd_data;
-                end
+                case (drain_index_q)
+                    6'd1: drain_header_q[15:8] <= fwd_data;
+                    6'd2: drain_header_q[23:16] <= fwd_data;
+                    6'd3: drain_header_q[31:24] <= fwd_data;
+                    default: ;
+                endcase
                 if (drain_last) begin
                     drain_q <= 1'b0;
                 end
