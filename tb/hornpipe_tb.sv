@@ -2918,6 +2918,137 @@ module hornpipe_tb;
         board.clear_stale();
     endtask
 
+    // Expect ERROR_RESP for a foreign request, whatever the link state when it is queued
+    task automatic issue_refused(packet_t request);
+        request_forwarded.delete(request.tag);
+        response_started.delete(request.tag);
+        board.expect_request(request, EXPECT_ERROR);
+        u_host.port.tx_queue.push_back(request);
+    endtask
+
+    // Hang the neighbour and reset the link
+    task automatic hang_neighbour_over_reset();
+        u_neighbour.port.enabled = 1'b0;
+        u_neighbour.answers.delete();
+        reset_downstream_link();
+    endtask
+
+    // Bring the neighbour back
+    task automatic revive_neighbour();
+        u_neighbour.hold = 1'b0;
+        u_neighbour.port.reset_end();
+        u_neighbour.port.enabled = 1'b1;
+        wait_up(1'b1, 1500);
+        drain();
+        board.clear_stale();
+    endtask
+
+    // Foreign packets waiting for credit over a downstream link reset, neighbour hung: two good ones, one with a
+    // corrupted CRC, and a foreign WRITE whose beats are still arriving when CONTROL takes effect, then a foreign
+    // READ cut to its first beat by a length out of range. Local requests follow each group.
+    task automatic foreign_packets_over_hung_link();
+        packet_t waiting[$];
+        packet_t failing;
+        packet_t arriving;
+        packet_t cut;
+        packet_t behind[$];
+        realtime last_rise;
+        realtime started;
+        realtime ended;
+        progress("foreign packets waiting or arriving over a downstream link reset, neighbour hung");
+        drain();
+        block_forwarding(10'd880);
+        board.make_stale(1'b1);
+
+        // Hold the host's NULLs, so that none is cut short and counted
+        u_host.port.hold_null = 1'b1;
+        while (u_host.port.sending) cycles(1);
+        write_register(REG_US_DROPS, 16'd0);
+
+        // Queue two foreign requests and a corrupted one
+        waiting.push_back(make_request(CMD_READ, 3'd4, 1'b0, 1'b1, 10'd896, 3'd2));
+        waiting.push_back(make_request(CMD_WRITE, 3'd5, 1'b1, 1'b0, 10'd900, 3'd1));
+        foreach (waiting[n]) issue_refused(waiting[n]);
+        failing = corrupted(make_request(CMD_READ, 3'd3, 1'b1, 1'b1, 10'd904, 3'd1), 13, 8'h01);
+        send_bad(failing);
+        wait_sent(failing.tag);
+        cycles(20);
+        foreach (waiting[n]) begin
+            if (request_forwarded.exists(waiting[n].tag))
+                fail($sformatf("%s left before the link reset, so the case went untested", describe(waiting[n])));
+        end
+
+        // Start the foreign WRITE two SPI clocks before the last rising edge of the CONTROL write. The write takes
+        // effect a few cycles after that edge, behind the request synchronizer, well inside the 48 beats.
+        arriving = make_request(CMD_WRITE, 3'd6, 1'b0, 1'b0, 10'd908, 3'd4);
+        for (int n = 0; n < 3; n++)
+            behind.push_back(make_request(n == 1 ? CMD_WRITE : CMD_READ, CUBE, 1'b1, 1'(n == 0), 10'd912, 3'(n + 1)));
+        fork
+            hang_neighbour_over_reset();
+            begin
+                repeat (30) @(posedge spi_sck);
+                issue_refused(arriving);
+                foreach (behind[n]) issue(behind[n]);
+            end
+        join
+        last_rise = u_spi.last_rise;
+
+        // Check that the write straddled the CONTROL write
+        wait_sent(arriving.tag);
+        started = in_cycles(u_host.port.sent_first[arriving.tag] - last_rise);
+        ended = in_cycles(u_host.port.sent_last[arriving.tag] - last_rise);
+        progress($sformatf("foreign WRITE sent from %0.1f to %0.1f cycles around the last SPI edge", started, ended));
+        if (started > -8 || ended < 16)
+            fail("the foreign WRITE did not straddle the CONTROL write, so the case went untested");
+
+        // Expect ERROR_RESP for each good one after its tail, and nothing for the corrupted one
+        for (int i = 0; i < 1500 && board.pending() > 0; i++) cycles(1);
+        waiting.push_back(arriving);
+        foreach (waiting[n]) begin
+            if (board.outstanding.exists(waiting[n].tag))
+                fail($sformatf("no ERROR_RESP for the waiting %s", describe(waiting[n])));
+        end
+        if (!response_started.exists(arriving.tag) || response_started[arriving.tag] < u_host.port.sent_last[arriving.tag])
+            fail($sformatf("ERROR_RESP for %s missing or ahead of its tail", describe(arriving)));
+        foreach (behind[n]) begin
+            if (board.outstanding.exists(behind[n].tag))
+                fail($sformatf("no response for %s sent behind them", describe(behind[n])));
+        end
+        expect_drops(REG_US_DROPS, 1, 0, "foreign request with a corrupted CRC drained");
+        u_host.port.hold_null = 1'b0;
+        revive_neighbour();
+
+        // Leave only the first beat of a foreign READ in the buffer, as the last foreign packet there. The drain
+        // reads that beat and must then wait for bytes that never come.
+        progress("foreign READ cut to its first beat by its length, waiting over a downstream link reset");
+        block_forwarding(10'd920);
+        board.make_stale(1'b1);
+        u_host.port.hold_null = 1'b1;
+        while (u_host.port.sending) cycles(1);
+        write_register(REG_US_DROPS, 16'd0);
+        cut = make_request(CMD_READ, 3'd4, 1'b1, 1'b0, 10'd936, 3'd5);
+        send_bad(cut);
+        behind.delete();
+        behind.push_back(make_request(CMD_READ, CUBE, 1'b0, 1'b1, 10'd940, 3'd2));
+        issue(behind[0]);
+        wait_sent(behind[0].tag);
+        cycles(40);
+        if (!board.outstanding.exists(behind[0].tag) || request_forwarded.exists(cut.tag))
+            fail("the READ cut short did not wait for credit ahead of a local READ, so the case went untested");
+        hang_neighbour_over_reset();
+        for (int i = 0; i < 1000 && board.pending() > 0; i++) cycles(1);
+        if (board.outstanding.exists(behind[0].tag))
+            fail($sformatf("no response for %s sent behind a foreign READ cut short", describe(behind[0])));
+        expect_drops(REG_US_DROPS, 1, 0, "foreign READ with a length out of range drained");
+
+        // Check that foreign traffic goes on once the link is up again
+        u_host.port.hold_null = 1'b0;
+        revive_neighbour();
+        for (int n = 0; n < 2; n++) issue(make_request(n ? CMD_READ : CMD_WRITE, 3'd3, 1'b0, 1'b1, 10'd944, 3'd4));
+        drain();
+        board.clear_stale();
+    endtask
+
     task automatic test_resets();
         bit [15:0] value;
         int gaps[4] = '{-1, 6, 30, 70};
@@ -3013,6 +3144,7 @@ module hornpipe_tb;
         end
 
         foreign_read_over_hung_link();
+        foreign_packets_over_hung_link();
 
         progress("SPI frames cut short at every bit");
         traffic_on = 1'b1;
