@@ -136,7 +136,8 @@ module mbist (
     logic [2:0] op_background;
     logic       op_inverted_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Reset the macro controls at a clock edge, so a chip reset never moves a macro's pins between edges
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
@@ -219,17 +220,26 @@ module mbist (
         end
     end
 
+    // Hand the macros to BIST for one run
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bist_en <= 1'b0;
+        end else if (start_run) begin
+            bist_en <= 1'b1;
+        end else if (final_compared) begin
+            bist_en <= 1'b0;
+        end
+    end
+
     // Collect sticky flags and the result
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            bist_en <= 1'b0;
             done <= 1'b0;
             pass <= 1'b0;
             fail <= '0;
         end else if (start_run) begin
             busy <= 1'b1;
-            bist_en <= 1'b1;
             done <= 1'b0;
             pass <= 1'b0;
             fail <= '0;
@@ -237,7 +247,6 @@ module mbist (
             fail <= fail | mismatch_q;
             if (final_compared) begin
                 busy <= 1'b0;
-                bist_en <= 1'b0;
                 done <= 1'b1;
                 pass <= (fail | mismatch_q) == 10'd0;
             end

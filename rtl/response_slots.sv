@@ -68,14 +68,21 @@ module response_slots #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Reset the busy bits at a clock edge, because the window's pick reads them
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             busy <= 2'b00;
+        end else begin
+            busy <= (busy | allocate) & ~release_slot;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             done <= 2'b00;
             head <= 1'b0;
             tail <= 1'b0;
         end else begin
-            busy <= (busy | allocate) & ~release_slot;
             done <= (done | finish) & ~release_slot;
             head <= head ^ rsp_done;
             tail <= tail ^ issue[0] ^ issue[1];

@@ -142,7 +142,8 @@ module vault_ctrl #(
     assign queue_read = queue_issue | ~queue_free;
     assign queue_addr = queue_free ? queue_pick_ptr : queue_read_ptr;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Reset the queue's read state at a clock edge, because the window's pick reads queue_free
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             queue_remaining <= 3'd0;
             queue_free <= 1'b1;

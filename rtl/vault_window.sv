@@ -118,7 +118,7 @@ module vault_window #(
             if (row < column) begin : gen_pair
                 logic row_first;
 
-                always_ff @(posedge clk or negedge rst_n) begin
+                always_ff @(posedge clk) begin
                     if (!rst_n) begin
                         row_first <= 1'b0;
                     end else if (enqueue[row]) begin
@@ -159,7 +159,10 @@ module vault_window #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Reset the pick's registers at a clock edge
+    // The pick drives the bank macros' enables and address with no register between, so an asynchronous
+    // clear here would move those pins between edges.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid <= '0;
             ready <= '0;
