@@ -234,11 +234,17 @@ if {$open > 0} {
     }
     repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 
-    # Free the long-net buffers for hold repair, which cannot put a buffer in front of a dont_touch load (RSZ-3009)
-    foreach buffer $long_net_buffers {
+    # Free the long-net buffers and the shift-mode hold buffers for hold repair, which cannot put a buffer in front
+    # of a dont_touch load (RSZ-3009)
+    # On gds-26d repair stopped on a byte buffer flop whose scan output feeds a shift-mode hold buffer. Hold
+    # repair only adds buffers, so the shift-mode buffers are held again after it for the later setup repairs.
+    foreach buffer [concat $long_net_buffers $shift_hold_buffers] {
         $buffer setDoNotTouch 0
     }
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+    foreach inst $shift_hold_buffers {
+        $inst setDoNotTouch 1
+    }
 
     # Add spare groups for repair buffers placed out of reach of every group
     add_spare_groups ECO

@@ -158,23 +158,42 @@ set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_iterations 60 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 write_db $out_dir/groute.odb
 
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $out_dir/groute.spef
 report_corner_slack groute
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/groute_drv.rpt
 
-# Repair on global-route parasitics and route the changed nets again
+# Repair on the global routes' parasitics, then route every net again
 # Placement estimates miss detours around the macros, where long nets then break their slew limit. Extraction
 # after detailed routing reads 0.5 ns more than global routing on paths with long nets, so slew, capacitance and
-# setup are repaired with margin.
-global_route -start_incremental
+# setup are repaired with margin. The repair reads the global routes' wires from SPEF and estimates only the nets
+# that it changes, because the incremental router aborts (GRT-0183, heap underflow in 3D maze routing) when it
+# routes a buffer that repair has put over a macro, as on the BIST enable net of bank 0 in route-16a.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/groute_$corner.spef
+}
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100
+
+# Free the shift-mode hold buffers for hold repair, then hold them again
+# Repair cannot put a buffer in front of a dont_touch load (RSZ-3009). In route-16b it stopped on a byte buffer
+# flop whose scan output feeds a shift-mode hold buffer.
+set shift_hold_buffers {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match hold* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend shift_hold_buffers $inst
+    }
+}
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+foreach inst $shift_hold_buffers {
+    $inst setDoNotTouch 1
+}
 insert_decap 0.065 4 decap_repair
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+global_route -congestion_iterations 60 -congestion_report_file $out_dir/reports/congestion_repair.rpt -verbose
 report_decap 0.05
 estimate_parasitics -global_routing
 report_corner_slack repaired
