@@ -10,7 +10,7 @@ help:
 	@echo "make bench      run every testbench run on the RTL (Verilator)"
 	@echo "make seeds      run the chip testbench runs at seeds 2 to 17"
 	@echo "make proofs     prove the surviving link and issue-slot mutants equal to the design (SBY)"
-	@echo "make bank-reset run the bank unit bench: a chip reset with a skewed reset tree during a write"
+	@echo "make bank-reset run the bank and vault reset bench: chip resets just before the edges of picks and writes"
 	@echo "make model      run the Murphi protocol models (outside CI)"
 	@echo "make place      synthesis to detailed placement"
 	@echo "make ci         what CI runs: lock, design, bench, mutants, seeds, proofs, bank reset bench, flow to placement, early sign-off, floorplan check"

@@ -253,9 +253,14 @@ until the merge has finished any FIFO packet that it started and ``ds_tx`` any f
 downstream side for 16 clk_core cycles, which covers the synchronizers of both clocks. Upstream traffic and the vaults
 keep running during it. From the request on, ``us_rx`` routes foreign requests to ERROR_RESP, and reads out a foreign
 packet that was waiting for credit instead of forwarding it, answering it with ERROR_RESP once its tail shows a good
-CRC, or dropping and counting it on a bad one. A bank sequencer's enables take the chip reset at a clock edge and its address has no reset, so the 1024x64
-macro's enables and address change only at clock edges and a reset in the middle of a write moves no word. No
-port takes a transfer and no receiver returns credit while the logic behind it is in reset. The details, including
+CRC, or dropping and counting it on a bad one.
+
+Every register that reaches a 1024x64 macro's enables or address takes the chip reset at a clock edge. These are
+the window's valid and ready bits and age matrix, the response slots' busy bits and the write data queue's read
+state, which form the pick, the bank sequencer's enables, and the BIST macro controls. The sequencer's address and
+the window's entries have no reset. The macro's enables and address therefore change only at clock edges, so a
+reset during a read pick or a write starts no access that the macro does not define and moves no word. No port
+takes a transfer and no receiver returns credit while the logic behind it is in reset. The details, including
 the first access after each reset, are in *Hornpipe-AMB interface*, section Resets.
 
 Modes
@@ -569,6 +574,9 @@ Commit     Change                                                      Reason
            (``scan_enable_gate``)                                      case ``scan_enable_in_func``)
 5794261    The bank sequencer's enables reset synchronously and its    a reset tree with skew could move a bank write
            address has no reset                                        to another word (``tests/run_bank_reset.sh``)
+be6a46f    The window's pick registers, the response slots' busy       a chip reset just before the edge of a read
+           bits, the queue's read state and the BIST macro controls    pick moved the macro's MEN, REN and ADDR
+           reset synchronously                                         between edges (``tests/run_bank_reset.sh``)
 5794261    ``link_tx`` starts every packet that its source offers      a foreign request given credit in the cycle
                                                                        before the neighbour's INIT request reached
                                                                        ``ds_tx`` was lost (bench case

@@ -9,7 +9,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 threads=${BENCH_THREADS:-3}
 
-# Build the bank with the kit's cell and macro models
+# Build the bank and the vault with the kit's cell and macro models
 echo "building bank_reset_tb in $out"
 mkdir -p "$out"
 verilator --binary --timing --timescale 1ns/1ps -j "$threads" \
@@ -23,7 +23,8 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" \
     $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-    rtl/lib/*.sv rtl/bank.sv tests/bank_reset/bank_reset_tb.sv \
+    rtl/lib/*.sv rtl/bank.sv rtl/vault_window.sv rtl/response_slots.sv rtl/vault_ctrl.sv \
+    tests/bank_reset/bank_reset_tb.sv \
     > "$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/bank_reset_tb" ]; then
     grep -m 5 '%Error' "$out/build.log"
