@@ -80,10 +80,18 @@ proc near_limit_pins {report} {
 # Rounds: a diode moves the route of its net, and the new route can bring another gate of that net near its limit
 # (fix-1: after one round a second gate of a protected net read 233.9 times its gate area on Metal3 against 200).
 # So each round reads the routed design again and protects the gates that are newly near a limit, in up to three
-# rounds of diodes; a gate still near a limit after them, or one that has a diode and is still near its limit, stops
-# the stage.
+# rounds of diodes.
+#
+# A diode counts for a gate only on the layers that join the two. The first diode of a gate goes beside it in its
+# row, and the router may join it from there only through Metal3: gds-29a's hold20253/A kept 194 times its gate area
+# of Metal2 on its own island, a straight Metal2 run of 100 um up to its driver, and read 95.2% with the diode
+# beside it. So a gate that is still near its limit with one diode gets a second in the next row towards its
+# driver, with the diode's pin in the gate pin's column, where the router's shortest join is a Metal2 stub
+# along the gate's own Metal2. A gate still near a limit after three rounds, or after its second diode, stops the
+# stage.
 set diode_master [$db findMaster sg13g2_antennanp]
 set protected {}
+set diode_count [dict create]
 set index 0
 set max_rounds 4
 set routed 0
@@ -94,8 +102,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set eco_pins {}
     foreach pin [lsort [dict keys $worst]] {
         puts [format "ECO: round %d: %s at %.1f%% of its limit" $round $pin [expr {100.0 * [dict get $worst $pin]}]]
-        if {[lsearch -exact $protected $pin] >= 0} {
-            error "eco_antenna: $pin has a diode and is still near its limit"
+        if {[dict exists $diode_count $pin] && [dict get $diode_count $pin] >= 2} {
+            error "eco_antenna: $pin has two diodes and is still near its limit"
         }
         lappend eco_pins $pin
     }
@@ -124,14 +132,42 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set diode [odb::dbInst_create $block $diode_master eco_antenna_$index]
         incr index
         lassign [$inst getLocation] x y
-        $diode setOrient [$inst getOrient]
-        $diode setLocation $x $y
+        if {![dict exists $diode_count $pin]} {
+            # First diode: beside the gate, in its row
+            dict set diode_count $pin 1
+            $diode setOrient [$inst getOrient]
+            $diode setLocation $x $y
+            set where "beside"
+        } else {
+            # Second diode: in the next row towards the net's driver, its pin in the gate pin's column
+            dict set diode_count $pin 2
+            set driver_y ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver_y [lindex [$other getAvgXY] 2]
+                }
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} {
+                error "eco_antenna: no pin shape for $pin"
+            }
+            set row_height [[$inst getMaster] getHeight]
+            set dy [expr {$driver_y ne "" && $driver_y < $pin_y ? -$row_height : $row_height}]
+            $diode setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R0"}]
+            $diode setLocation $x [expr {$y + $dy}]
+            lassign [[$diode findITerm A] getAvgXY] found diode_pin_x
+            if {!$found} {
+                error "eco_antenna: no pin shape on [$diode getName]"
+            }
+            $diode setLocation [expr {$x + $pin_x - $diode_pin_x}] [expr {$y + $dy}]
+            set where [expr {$dy > 0 ? "above" : "below"}]
+        }
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
         lappend diodes $diode
         lappend touched $net
         lappend protected $pin
-        puts "ECO: round $round: diode [$diode getName] on net [$net getName] at $pin"
+        puts "ECO: round $round: diode [$diode getName] on net [$net getName] $where $pin"
     }
 
     # Start an incremental global route, then legalize the diodes with every other cell held in place

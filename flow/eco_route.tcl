@@ -87,6 +87,14 @@ if {$changed > 0} {
     }
     puts "ECO: $changed_cells cells added or resized on the global routes"
 
+    # Repair antennas on the global routes with margin, as the route stage does, since the router adds length after
+    # global routing. Without this, gds-29a's new routes left 14 gate pins at 95% or more of a limit; one of them,
+    # hold20253/A, had 194 times its gate area of Metal2 on its own island, and the antenna ECO's diode beside it
+    # joined the net only on Metal3, which left the pin at 95.2%.
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    global_connect
+    check_placement -verbose
+
     detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
 
     # Repair antennas on the new wires, and route again until none is left
