@@ -53,10 +53,12 @@ Script                               Reads                                   Pas
                                                                              of at most 4 cycles and a local read of at
                                                                              most 9
 ``check_die.tcl``                    The floorplan database                  The die is square, its side is the larger of
-                                                                             the core at 53% with 360 um of ring, pads, bond
-                                                                             pads and seal ring on each side and of the
-                                                                             west and east pad rows (2 um allowed), and the
-                                                                             starting utilization is 53% within 1%
+                                                                             the core at 53% rounded to the nearest
+                                                                             30.24 um, with 360 um of ring, pads, bond pads
+                                                                             and seal ring on each side rounded up to that
+                                                                             step, and of the west and east pad rows (2 um
+                                                                             allowed), and the starting utilization is 53%
+                                                                             within 1%
 ``check_decap.tcl``                  The routed database                     Decap cells cover at least 5% of the logic
                                                                              cell area in every 100 um bin of the core that
                                                                              holds logic

@@ -142,10 +142,14 @@ check {$gap >= $ring_need} [format "core ring room %.1f um of %.0f" $gap $ring_n
 check {$margin >= $seal_need} [format "bond pad and seal ring room %.1f um of %.0f" $margin $seal_need]
 
 # Die side: square, and the larger of the core at 53% with its ring and of the west and east pad rows
+# The plan (Floorplan) rounds the core side to the nearest 30.24 um, which holds whole rows and sites, and the
+# edge from core to die up to a whole number of those steps, so the side from the core is the rounded one; on
+# rel-16's netlist the unrounded side is 3.8 um above the die, within half a step of it.
 set target 53.0
+set step 30.24
 set die_side [expr {[$die dx] / $dbu}]
 set core_need [expr {sqrt(($cell_area + $macro_area) / ($target / 100.0))}]
-set from_core [expr {$core_need + 2 * ($ring_need + $pad_depth + $seal_need)}]
+set from_core [expr {round($core_need / $step) * $step + 2 * ceil(($ring_need + $pad_depth + $seal_need) / $step) * $step}]
 set from_pads [expr {$row_pads * $pad_width + 2 * $corner_size + 2 * $seal_need}]
 set side_need [expr {max($from_core, $from_pads)}]
 set binding [expr {$from_core >= $from_pads ? "core" : "pad rows"}]
