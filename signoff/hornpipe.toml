@@ -93,16 +93,7 @@ scheme = "reset"
 from = ["rst_n", "u_core.ds_reset_active"]
 to = ["u_core.u_rst_core.stage1", "u_core.u_rst_core.stage2", "u_core.u_rst_ds.stage1", "u_core.u_rst_ds.stage2",
       "u_core.u_rst_ds_core.stage1", "u_core.u_rst_ds_core.stage2"]
-reason = "the chip reset and the downstream link reset release through a reset synchronizer per domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_vault*.u_bank*.idle", "u_core.u_vault*.u_bank*.remaining", "u_core.u_vault*.u_bank*.sequence_write",
-      "u_core.u_vault*.u_window.valid", "u_core.u_vault*.u_window.ready", "u_core.u_vault*.u_window.*row_first",
-      "u_core.u_vault*.u_slots.busy", "u_core.u_vault*.queue_free", "u_core.u_vault*.queue_remaining",
-      "u_core.u_vault*.queue_read_ptr", "u_core.u_mbist.bist_*"]
-reason = "the chip reset reaches every register that drives a 1024x64 macro's enables or address, directly or through the window's pick, only as a synchronous reset from the core reset synchronizer, whose assertion is asynchronous, so the macro's enables and address change only at clk_core edges; the sequencer's address and the window's entry fields have no reset, and an enable that misses the reset at one edge stops the access at the next"
+reason = "the chip reset and the downstream link reset release through a reset synchronizer per domain; the core synchronizer, whose assertion is asynchronous, reaches every register that drives a 1024x64 macro's enables or address, directly or through the window's pick, only as a synchronous reset, so the macro's enables and address change only at clk_core edges; the sequencer's address and the window's entry fields have no reset, and an enable that misses the reset at one edge stops the access at the next (the bank reset bench)"
 
 [[crossing]]
 scheme = "qualified"
