@@ -34,7 +34,8 @@ $(BACKEND_DIR)/hold.odb: $(BACKEND_DIR)/hold.inputs
 	@grep "^Slack:" $(BACKEND_DIR)/hold.log
 
 # Decap, global route, repair on its wires, antenna repair and detailed route
-$(BACKEND_DIR)/route.inputs: $(BACKEND_DIR)/hold.odb flow/route.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) \
+$(BACKEND_DIR)/route.inputs: $(BACKEND_DIR)/hold.odb flow/route.tcl flow/spare_groups.tcl flow/rebuffer_chains.tcl \
+		flow/corners.tcl $(FLOW_COMMON) \
 		$(wildcard constraints/*.sdc)
 	$(record_inputs)
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
@@ -43,7 +44,8 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.inputs
 
 # Repair on extracted parasitics in func mode, then hold in shift mode, and route the repaired design again
 $(BACKEND_DIR)/eco.inputs: $(BACKEND_DIR)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl \
-		flow/eco_checks.tcl flow/spare_groups.tcl flow/corners.tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+		flow/eco_checks.tcl flow/spare_groups.tcl flow/rebuffer_chains.tcl flow/corners.tcl $(FLOW_COMMON) \
+		$(wildcard constraints/*.sdc)
 	$(record_inputs)
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
 	$(call run_backend,flow/eco.tcl,$(BACKEND_DIR)/route.odb,eco)

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/spare_groups.tcl
+source [file dirname [info script]]/rebuffer_chains.tcl
 
 set ::clock_tree_built 1
 read_flow_constraints
@@ -48,6 +49,9 @@ if {$open > 0} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+
+    # Remove any chain of repair buffers left, as the route stage does after its repair
+    remove_rebuffer_chains ECO
 
     # Buffer the core side of each input pad whose net breaks the pad's slew limit, beside its nearest load
     # Repair leaves nets that a pad drives alone.

@@ -1,6 +1,7 @@
 # Route the repaired design again
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/spare_groups.tcl
 
 set ::clock_tree_built 1
 read_flow_constraints
@@ -46,8 +47,8 @@ if {$changed > 0} {
 
     # Repair slew and capacitance on the global routes, where the nets that repair added get their real length
     # Repair sized its own buffers' nets from their pins' places. On gate-2 one such net ran round a macro row and
-    # ended at 336 fF against a limit of 300. The hold buffers are freed for it, since repair cannot put a buffer
-    # in front of a dont_touch load (RSZ-3006), and held again after.
+    # ended at 336 fF against a limit of 300. The hold buffers are freed for it and for the hold repair after it,
+    # since repair cannot put a buffer in front of a dont_touch load (RSZ-3006), and held again after.
     estimate_parasitics -global_routing
     set held {}
     foreach inst [$block getInsts] {
@@ -62,6 +63,16 @@ if {$changed > 0} {
     }
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
+
+    # Repair hold again after the slew repair, which can speed a path that the ECO stage's hold repair had held
+    # On gds-29b's layout a load_slew buffer that the slew repair put on the address of vault 1's write data
+    # queue macro left that macro's A_ADDR[5] at -0.007 ns of hold at the fast corner at sign-off.
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+
+    # Add spare groups for the cells that these repairs placed out of reach of every group
+    # On gds-29b's layout the slew repair put a buffer on cube_id[0] at the core's south edge, 412 um from the
+    # nearest group, which the own spares check failed.
+    add_spare_groups ECO_route
     set locked {}
     set changed_cells 0
     foreach inst [$block getInsts] {

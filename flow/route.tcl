@@ -14,6 +14,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Add spare groups wherever the clock tree and repair left logic beyond 250 um of every group
 # Ties beside macro pins and buffers on long nets land at the core's edges, which the placed groups do not reach.
 source [file dirname [info script]]/spare_groups.tcl
+source [file dirname [info script]]/rebuffer_chains.tcl
 add_spare_groups Route
 
 # Put an antenna diode beside every signal input of each macro
@@ -174,6 +175,10 @@ foreach corner {slow fast} {
 }
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -repair_tns 100
+
+# Remove the chains of buffers that this repair strings in series on the pessimistic global-route wires, so that
+# their paths reach the ECO stage's repair with their own routed wires
+remove_rebuffer_chains Route
 
 # Free the shift-mode hold buffers for hold repair, then hold them again
 # Repair cannot put a buffer in front of a dont_touch load (RSZ-3009). In route-16b it stopped on a byte buffer
