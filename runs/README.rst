@@ -164,9 +164,32 @@ func-10         acc6c4b   bench, netlists    --               --        --      
 ci-42           acc6c4b   placement (CI)     --               --        --      --       not run  --     --
 ci-43           dd9c9d4   placement (CI)     --               --        --      --       not run  --     --
 ci-44           777b816   placement (CI)     --               --        --      --       not run  --     --
+bench-26        f85cc59   bench, six cases   --               --        --      --       --       --     --
+bench-26b       8351e11   bench, mutants     --               --        --      --       --       --     --
+func-26         8351e11   bench, mutants     --               --        --      --       --       --     --
+mutants-16      8351e11   mutants, seed 9    --               --        --      --       --       --     --
+gds-26a         5794261   route (stopped)    --               --        --      --       not run  --     --
+gds-26b         f85cc59   route (stopped)    --               --        --      --       not run  --     --
+route-16a       48230e8   route (GRT-0183)   -3.811 (GR)      --        +0.068  --       not run  --     --
+route-16b       48230e8*  route repair, 5    --               --        --      --       not run  --     --
+gds-26d         8351e11   ECO (RSZ-3009)     --               --        --      0        0 router --     --
+eco-29          701525f*  ECO probe          --               --        --      --       --       --     --
+bench-29        b6b79ab   bank reset bench   --               --        --      --       --       --     --
+func-29a        be6a46f   bench              --               --        --      --       --       --     --
+mutants-17      b6b79ab   mutants, seed 9    --               --        --      --       --       --     --
+ci-45           b6b79ab   placement (CI)     --               --        --      --       not run  --     --
+gds-29a         701525f*  antenna ECO (stop) -1.080 (flow)    -17.881   -0.029  0        0 router --     --
+gds-29b         a2d5ebf*  antenna ECO (stop) -1.058 (flow)    -19.148   -0.030  0        0 router --     --
+ant-3           a2d5ebf   antenna ECO probe  --               --        --      --       0 router --     --
+gds-29c         a2d5ebf   GDS                --               --        --      0        0 router 38,777 688,316
+signoff-29c     a2d5ebf   full sign-off      -0.443           --        -0.007  0        0        40,332 696,780
+own-checks-16a  a2d5ebf   own checks         --               --        --      --       --       --     --
+cross-16        c721055   crossings only     --               --        --      --       --       --     --
+gds-29e         bdda10a*  GDS (not kept)     -0.490 (flow)    --        +0.069  0        0 router --     --
+tim-1           bdda10a*  timing ECO probe   --               --        --      --       --       --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
-\* fix-1 ran on b9915c6 with the two-line RTL fix of the open ``sync_drops`` case, in a scratch clone; the fix is not committed. fix-2 failed sign-off on one item outside func, the shift-mode SPI output at -0.468 ns. eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
+\* gds-29a ran the RTL of be6a46f with the flow of 701525f, gds-29b a2d5ebf's ECO route stage before its antenna ECO change, and gds-29e and tim-1 bdda10a's flow before it was committed, in a worktree of their own; route-16b repeated route-16a's repair in scratch folders, and eco-29 ran 701525f's ECO stages on gds-26d's routed database. The (flow) figures of the gds runs are the flow's own extraction after the ECO route stage, which times ``scan_en`` as a clk_core input in func. fix-1 ran on b9915c6 with the two-line RTL fix of the open ``sync_drops`` case, in a scratch clone; the fix is not committed. fix-2 failed sign-off on one item outside func, the shift-mode SPI output at -0.468 ns. eco-a to eco-c ran the repair after routing of the commit named on rel-1's routed database, eco-d on rel-2's. route-a and
 signoff-be ran the back-end scripts of be36f5c on the placement and power grid of 23892b9. place-d16 ran on the RTL of a92c882 with the flow as committed in 9b80d67, before ``WINDOW_DEPTH`` went to 8,
 the clock waveform went to a 2.5 ns high phase and the core size was rounded to the nearest step. route-d8 and
 be-d16 ran the back-end scripts by hand; ``backend-trial.rst`` says which changes came during the run. ant-1 ran
