@@ -21,6 +21,9 @@ open as before; the record check fails on the figures that moved from rel-15's (
 setup), and every other check passes, hold included. The project's own checks all pass on it (own-checks-16).
 The six faults of the interface and the reset fault of the read pick are mended in the RTL and tested, but their
 layout is not signed off.
+The setup misses, the record figures and the bench-alone mutant bar stand in `signoff/pending` with their figures,
+each a row; they were added after rel-16's run, and a slack-only run on the same build (slack-pend) then reads the
+setup items as open. A full run with these rows was not made.
 
 The layout is that of rel-16, a `make gds` of bdda10a with the RTL of be6a46f, which mends seven faults that runs of
 the chip at its pins against the interface, and of the bank reset bench, had found:
