@@ -196,7 +196,7 @@ ci-46           bdda10a   placement (CI)     --               --        --      
 rel-16          bdda10a   full sign-off      -0.090           -0.175    +0.075  0        0        40,258 696,089
 own-checks-16   bdda10a   own checks         --               --        --      --       --       --     --
 views-18        bdda10a   hand-off views     --               --        --      --       --       --     --
-slack-pend      HEAD      slack check only   -0.090           -0.175    +0.075  --       --       --     --
+slack-pend      258df22   slack check only   -0.090           -0.175    +0.075  --       --       --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* gds-29a ran the RTL of be6a46f with the flow of 701525f, gds-29b a2d5ebf's ECO route stage before its antenna ECO change, and gds-29d, gds-29e and tim-1 bdda10a's flow before it was committed, and gds-29g and gds-29h bdda10a's flow with the uncommitted changes to
