@@ -80,7 +80,9 @@ Open, with the cause of each:
   on the global routes' wires leaves -2.63 ns, so the ECO stages repair much, and their full re-route moves the
   worst path by 0.1 to 1.1 ns (gds-29f to gds-29h): a higher repair margin and more long-net buffers each made
   the re-routed result worse, and a repair on the routed database with only the changed nets routed again failed
-  in this OpenROAD (tim-1). `runs/release.rst` holds the paths and the trials.
+  in this OpenROAD (tim-1, tim-2). Keeping the route stage's guides on every net that the ECO leaves unchanged did not
+  mend it: a rebuild of bdda10a from an empty folder with that change (gds-30a, not committed) read -0.140 ns on 4
+  endpoints in the command's slack check (slack-30a). `runs/release.rst` holds the paths and the trials.
 - At the binding seed the chip testbench alone catches 24 of the 30 drawn mutants, two short of the 26 that a
   `--release` run asks of it (the BIST fault bench catches the other two). One survivor holds `scan_en` at 0 at the
   scan enable gate's input. It matters only in shift, where the RTL has no scan chains, and the own scan shift
