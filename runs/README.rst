@@ -202,6 +202,7 @@ gds-30a         bdda10a*  GDS                -0.329 (flow)    -2.884    +0.081  
 gds-30b         bdda10a*  GDS                -1.161 (flow)    -13.519   +0.064  0        0 router --     --
 slack-30a       bdda10a*  slack check only   -0.140           -0.257    +0.096  --       --       --     --
 tim-2           bdda10a*  sizing ECO probe   --               --        --      --       --       --     --
+ci-48           3938340   placement (CI)     --               --        --      --       not run  --     --
 =============== ========= ================== ================ ========= ======= ======== ======== ====== =========
 
 \* gds-29a ran the RTL of be6a46f with the flow of 701525f, gds-29b a2d5ebf's ECO route stage before its antenna ECO change, and gds-29d, gds-29e and tim-1 bdda10a's flow before it was committed, and gds-29g, gds-29h, gds-30a and gds-30b bdda10a's flow with the uncommitted changes to
@@ -214,7 +215,7 @@ left, and the atomic write of its database; the ECO itself is the same.
 
 Records: ``trial-placement.rst`` (place-d16, place-d8, place-rel2); ``verification.rst`` (bench-rtl, mutants-1,
 mutants-2, models, ci-1, ci-2, models-2, signoff-func1, signoff-tbmut, ci-3, ci-5, ci-6, ci-7, ci-8, ci-9, ci-10,
-ci-11, ci-12, ci-13, ci-14, mutants-3, ci-15, ci-16, r26-case, ci-17, seeds-1, func-2, ci-18, ci-19, seeds-2, ci-20, ci-21, ci-22, ci-23, ci-24, ci-25, ci-26, ci-27, ci-28, ci-29, seeds-3, ci-30, proof-1, ci-31, mutants-4, func-3, ci-32, mutants-5, func-4, seeds-4, ci-33, ci-34, mutants-6, proof-2, mutants-7, mutants-8, seeds-5, func-5, sync-drops, ci-35, mutants-9, func-6, ci-36, ci-37, sync-drops-2, mutants-10, mutants-11, mutants-12, func-7, ci-38, bench-e9b, mutants-13, func-8, ci-39, ci-40, mutants-14, bench-s15, proof-3, ci-41, func-9, mutants-15, func-10, ci-42, ci-43, ci-44, bench-26, bench-26b, func-26, mutants-16, bench-29, func-29a, mutants-17, ci-45, ci-46, ci-47); ``backend-trial.rst``
+ci-11, ci-12, ci-13, ci-14, mutants-3, ci-15, ci-16, r26-case, ci-17, seeds-1, func-2, ci-18, ci-19, seeds-2, ci-20, ci-21, ci-22, ci-23, ci-24, ci-25, ci-26, ci-27, ci-28, ci-29, seeds-3, ci-30, proof-1, ci-31, mutants-4, func-3, ci-32, mutants-5, func-4, seeds-4, ci-33, ci-34, mutants-6, proof-2, mutants-7, mutants-8, seeds-5, func-5, sync-drops, ci-35, mutants-9, func-6, ci-36, ci-37, sync-drops-2, mutants-10, mutants-11, mutants-12, func-7, ci-38, bench-e9b, mutants-13, func-8, ci-39, ci-40, mutants-14, bench-s15, proof-3, ci-41, func-9, mutants-15, func-10, ci-42, ci-43, ci-44, bench-26, bench-26b, func-26, mutants-16, bench-29, func-29a, mutants-17, ci-45, ci-46, ci-47, ci-48); ``backend-trial.rst``
 (be-d16, route-d8, signoff-d16, route-a, signoff-be, ir-grid, fill-a, eco-a, eco-b, eco-c, eco-d, gate-1, gate-2); ``release.rst``
 (rel-1, crossings-1, ci-4, rel-1f, rel-2, rel-3, rel-4, rel-4s, rel-5, eco-e, eco-f, rel-6, eco-g, rel-7, rel-7b,
 rel-8, rel-8s, repro-1, rel-9, routing-10, rel-10, pads-1, own-checks-10, rel-11, routing-12, rel-12, repro-2, own-checks-12, routing-13, ant-1, rel-13, own-checks-13, repro-3, routing-14, views-14, views-15, rel-14, ant-2, own-checks-14, views-16, repro-4, routing-15, repro-5, routing-16, fix-1, fix-2, rel-15, own-checks-15, views-17, repro-6, routing-17, ir-spot-1, gds-26a, gds-26b, route-16a, route-16b, gds-26d, eco-29, gds-29a, gds-29b, ant-3, gds-29c, signoff-29c, own-checks-16a, cross-16, gds-29d, gds-29e, tim-1, gds-29f, signoff-29f, gds-29g, gds-29h, rel-16, own-checks-16, views-18, slack-pend, gds-30a, gds-30b, slack-30a, tim-2). ``signoff.csv`` holds the figures that the command wrote for rel-15 with ``--record``, which its record check compares later runs against.

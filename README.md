@@ -144,7 +144,7 @@ limits in `signoff/hornpipe.limits.toml` and the plan.
 | Hand-off | GDS, netlist, pinout, IR maps and run records | all written by `make views` (with LEF, SDC, SPEF and Liberty); records in `runs/` | met | bdda10a, views-18 |
 | `signoff run` in full | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack fails on setup at the slow corner (-0.090 ns), record fails on the figures that changed from rel-15, and routing stays open on its tool row | open | bdda10a, rel-16 |
 | Clean rebuild by `make` | same layout | not run for rel-16, whose stages ran in three build folders (their inputs are recorded by content, so the build is that of bdda10a); repro-6 rebuilt rel-15 from an empty folder with the same databases, GDS, verdict and figures | not run for rel-16 | d0242f5, repro-6 |
-| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 15 min 9 s with the machine free on the final tree; 16 min 51 s beside the route and ECO stages of `make gds`; 11 min 9 s beside a `make gds` on b6b79ab | met | 4bd0726, ci-47; bdda10a, ci-46; b6b79ab, ci-45 |
+| CI (`.ci/run`) on a clean clone, empty HOME | about 20 minutes | 19 min 29 s with the machine free on the final tree; 15 min 9 s with the machine free on 4bd0726; 16 min 51 s beside the route and ECO stages of `make gds`; 11 min 9 s beside a `make gds` on b6b79ab | met | 3938340, ci-48; 4bd0726, ci-47; bdda10a, ci-46; b6b79ab, ci-45 |
 
 ## Using the repository
 
